@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later by reading it against the requirements
+alone. Each finding below has a failing case, a severity, the fix now in the specification and the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A zero page hashes to 0 at every position, so every position anchors, all in one bank and row, and a zero region
+       sends sixteen inserts a beat to one row. A mask over the bank and row bits would also pile anchors into one bank.
+     - Fixed hash fields with the mask only on ``h[31:27]``, no anchor where the hash equals the previous position's, one
+       probe per bank per beat with the rest dropped and counted, hits inside the current match dropped.
+     - ``zeros`` (exact against the model)
+   * - DR-2
+     - high
+     - Tables are never cleared, so an older region's entries hit. After reset the store's valid bits are random and the
+       first scan can request a random address.
+     - Written flags per table row and valid flags per store row in flip-flops, cleared at reset, at hand-over and at
+       capture.
+     - ``workload`` (back-to-back regions of different content), ``reset_both`` (random start), the four-state reset
+       simulation
+   * - DR-3
+     - high
+     - Inserting one anchor a beat with two-cycle read-modify-writes places about a third of a region's anchors.
+     - Single writes into unwritten rows, one insert per bank at a time from an eight-entry queue, inserting until the
+       superblock begins, drops counted. Occupancy is stated from the model.
+     - model occupancy figure, counters ``INSERTS`` and ``INSERTS_DROPPED`` in every exact run
+   * - DR-4
+     - high
+     - The prefetch id restarts at a main reset, so a transfer requested before the reset can pass as a new one.
+     - The id counter keeps counting across a main reset alone, and beats of unknown ids are drained and counted.
+     - ``reset_main`` (reset during a request and a region return, with the old transfer completed after it)
+   * - DR-5
+     - high
+     - A main reset in mid-superblock makes the next beat a first beat, with wrong offsets and a header in mid-frame.
+     - After a main reset the next frame is dropped through its ``tlast`` and gives one flagged header.
+     - ``reset_main``
+   * - DR-6
+     - medium
+     - With one outstanding request a late transfer holds the slot and several superblocks in a row lose their regions.
+     - Two requests outstanding, a region ready only for its own superblock, late beats drained.
+     - ``regions`` (late, short and unrequested transfers)
+   * - DR-7
+     - medium
+     - An APB reset in mid-superblock clears the configuration under a running superblock, and idle is undefined.
+     - A disable, including the one from ``presetn``, takes effect at the next boundary, and idle is defined.
+     - ``reset_apb``, ``config``
+   * - DR-8
+     - medium
+     - A main reset during a counter read tears the read or holds the APB transfer for the whole reset.
+     - Snapshot registers without reset, and a synchronised in-reset flag that ends the read with ``apb_pslverr``.
+     - ``reset_both`` (reset in each cycle of the counter handshake), ``reset_main``
+   * - DR-9
+     - medium
+     - Short superblocks back to back overrun the selector, and an over-long frame gives two record frames.
+     - A scan starts only when the selector is idle, and beats past the 1,024th are dropped through ``tlast``.
+     - ``frames``
+   * - DR-10
+     - medium
+     - Which rows a scan sees depended on input gaps, and records could overlap.
+     - Row write schedule fixed, records in increasing non-overlapping order, no shingle across a superblock or region end.
+     - ``gaps``, ``workload``, ``backpressure``
+   * - DR-11
+     - medium
+     - Counting each SRAM at its Liberty power plus 2 mW with a badly placed landing lattice gives 4.8% static drop.
+     - Landing lattice placed with the floorplan, idle macros' clocks gated, grid sized for what sign-off counts.
+     - IR drop at the first full sign-off run (not yet run)
+   * - DR-12
+     - low
+     - Sizing the outline before ``SKETCH_K`` is chosen misses 56% utilisation.
+     - ``SKETCH_K`` is set first, then the outline is sized from a synthesis at that value.
+     - floorplan run record
+   * - DR-13
+     - low
+     - The newest row can address the superblock that has just streamed in.
+     - The interface document states the minimum age of requested data, and ``MIN_AGE`` enforces one.
+     - ``config`` (``MIN_AGE`` set where the newest row would win)
+   * - DR-14
+     - low
+     - The builder's read-modify-write takes macro read data to the same macro's write data in one cycle, and the kit's
+       macro models are wrong or empty.
+     - Listed as a timing risk and placed at the pin edge, with the project's own macro models.
+     - placed timing of that path, every bench run on the project's models
+   * - SR-1
+     - high
+     - Record back-pressure holds the verify of N while the region for N+2, which shares N's buffer, is written over it.
+     - The request for N+2 is raised only after N has verified its last hit.
+     - ``stall_verify``
+   * - SR-2
+     - medium
+     - A request can address a superblock before the stored stream holds it.
+     - Minimum age of requested data stated in the interface document, with ``MIN_AGE``.
+     - ``config``
+   * - SR-3
+     - medium
+     - After a main reset the encoder cannot tell which superblock a record frame belongs to or find the next header.
+     - The dropped frame gives exactly one flagged header with ``tlast``, unfinished frames are abandoned, and bit 63
+       marks a header.
+     - ``reset_main``
+   * - SR-4
+     - medium
+     - Enable written again before the block has stopped has no defined result.
+     - A write of enable = 1 while enable is 0 and the block is not idle ends with ``apb_pslverr``, and the APB copy of idle
+       resets to not idle.
+     - ``reset_apb``, ``config``

@@ -1,0 +1,233 @@
+Zumaia-MF specification
+=======================
+
+Zumaia-MF finds long-range matches for one compression pipeline of a backup data-reduction accelerator. It computes a
+minhash sketch of every 8 KiB superblock, compares it with the sketches of the last 128 superblocks, and requests the
+8 KiB region of the stored stream that followed the most similar one by two superblocks. While the superblock after next
+streams in, a hash table built over that region finds byte-exact matches, which leave the block as records. The
+accelerator carries four such blocks. The block is implemented flat on ASAP7 with the metal stack cut to M1 to M7, at
+1.1 GHz.
+
+What is seen at the ports and registers is specified in the interface document, which this document does not repeat.
+
+Throughput and sizing
+---------------------
+
+The input moves 8 bytes a cycle, so a superblock takes 1,024 cycles (0.93 us) and the block sustains 8.8 GB/s. The sketch
+width ``SKETCH_K`` sets the size of the sketch unit, the store row and the selector at about 2,000 cells a component, and
+does not change throughput. It is accepted from 6 to 12.
+
+.. list-table:: Sizing parameter
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``SKETCH_K``
+     - 8
+     - planned value, confirmed against the cell count of the first synthesis (see the run records)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Ingest
+     - ``zm_ingest``
+     - input register, frame rules, sequence numbers, the drop after a main reset
+   * - Fingerprint
+     - ``zm_fingerprint``, ``zm_shingle_hash``
+     - eight lanes of the shingle hash and the anchor rule
+   * - Sketch
+     - ``zm_sketch``
+     - ``SKETCH_K`` salted minimum trees over eight lanes and a running minimum over the superblock
+   * - Store and selector
+     - ``zm_selector``, ``zm_store_ram``
+     - 128 rows in two ``fakeram7_64x256``, row writes, the scan and the choice
+   * - Prefetch
+     - ``zm_prefetch``
+     - request port, id counter, outstanding transfers, region intake and readiness
+   * - Region hash and builder
+     - ``zm_region_hash``, ``zm_builder``
+     - sixteen hash lanes over the region, per-bank insert queues and engines
+   * - Hash tables
+     - ``zm_hash_table``, ``zm_table_ram``
+     - tables A and B, two ``fakeram_256x64`` banks each, written flags, the probe lookup
+   * - Region buffers
+     - ``zm_region_buffer``, ``zm_region_ram``
+     - buffers A and B, two ``fakeram_256x128`` each, read together as 256 bits
+   * - Probe
+     - ``zm_probe``
+     - one probe per bank per beat, tag compare and hit select in the macro's read cycle
+   * - Verify
+     - ``zm_verify``
+     - shingle check and forward extension against 256-bit region reads
+   * - Record output
+     - ``zm_record_out``
+     - headers, match records and the record FIFO
+   * - Control
+     - ``zm_apb_regs``, ``zm_control``, ``zm_counters``
+     - APB registers, enable, capture and idle, counters and their snapshot
+   * - Wrappers
+     - ``zm_reset_sync``, ``zm_sync``, ``zm_clock_gate``
+     - reset synchronisers, two-flop synchronisers, the clock gate cell
+
+Pipeline
+--------
+
+The ingest registers every beat and passes it to the fingerprint, which hashes the eight shingles that end in the beat.
+The shingles of a beat need the previous beat's last seven bytes, which the fingerprint keeps within a superblock. The
+CRC network is about six levels of XOR gates, and the lanes are registered before and after it.
+
+The sketch unit takes the eight lane hashes of a beat. For each component it forms ``h XOR SALT[k]`` and reduces the eight
+values to one in a tree of 32-bit comparisons, one level a stage, then folds the result into the superblock's running
+minimum. The sketch is final a few cycles after the last beat.
+
+The probe takes the anchors of a beat, picks the lowest anchor per bank, and addresses the bank of the superblock's table.
+The macro's read data goes straight to the tag comparators and the way select, and the result is registered at the end of
+the read cycle. The result is therefore known at most five cycles after the beat was accepted.
+
+The verify works on a delayed copy of the input stream. The delay line is long enough that every hit is known before the
+verify's address stage reaches the beat where the hit's shingle starts. The address stage reads the 32 bytes of the region
+that hold the eight bytes to compare, the read data is registered, and the compare stage aligns it, compares the beat's
+bytes and finds the first difference. The pipeline moves one step for each accepted input beat, and once a cycle while the
+last beat of a superblock is still inside it, so that its decisions depend on byte positions only and never on input gaps
+or record back-pressure. An attempt ends in the compare stage, and the address stage learns it one step later, which is
+why a new attempt can start no earlier than four beats after the previous one ended.
+
+Superblock schedule
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the last beat of N
+     - Event
+   * - about 6
+     - the sketch of N is final
+   * - 6 to about 80
+     - the selector reads the 64 addresses of both store macros and chooses a row
+   * - about 80
+     - ``m_pf_valid`` for the region of N+2
+   * - 80 + L to 80 + L + 512
+     - the region returns into the buffer of N+2's parity, L being the DMA latency, and the builder inserts its anchors
+   * - 1,025 at the earliest
+     - N+2 begins, and uses its region only if all of it has arrived and the inserts are done
+
+The insert queues drain within a few cycles of the region's last beat, so a DMA latency of up to about 400 cycles keeps
+full fine matching at one superblock per 1,024 cycles.
+
+Region N+2 shares its buffer and table with superblock N. The request for N+2 is therefore raised only after N has
+verified its last hit. Without that rule, record back-pressure that holds N's verify could let N+2's region overwrite the
+bytes that N still compares against.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Use
+   * - ``fakeram7_64x256``
+     - 2
+     - 64 x 256
+     - 33.25 x 46.80
+     - sketch store, rows 0 to 63 and 64 to 127
+   * - ``fakeram_256x128``
+     - 4
+     - 256 x 128
+     - 16.72 x 84.00
+     - region buffers A and B, two macros each
+   * - ``fakeram_256x64``
+     - 4
+     - 256 x 64
+     - 16.72 x 42.00
+     - hash tables A and B, two banks each
+
+The macros total 11,539 um\ :sup:`2`. Each has one read-write port, no write mask, a clock-to-output of 218 ps and a setup
+time of 50 ps at every corner, and every pin on its west edge on M4. Each sits behind a wrapper that also gates its clock
+with its chip enable. The project's own behavioural models in ``tb/models`` overwrite on a write, where the kit's models OR
+the new word into the old one, and replace the empty stub of ``fakeram7_64x256``.
+
+A region beat ``b`` is written into macro ``b mod 2`` of its buffer at address ``b/2``. Reading both macros of a buffer at
+the same or adjacent addresses gives 32 consecutive bytes starting at any multiple of 16, which holds any eight-byte window.
+
+The hash tables' written flags (512 a table) and the sketch store's valid flags (128) are flip-flops. The written flags are
+cleared in one cycle when a table is handed to the builder, and at reset, so stale entries of an older region never hit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.909 ns
+     - every unit but the APB registers
+   * - ``pclk``
+     - 10 ns
+     - APB registers and the APB side of the crossings
+
+The clocks are asynchronous. The crossings are the enable and the counter request (APB to main, two-flop synchronisers),
+the idle, running and in-reset status and the counter acknowledge (main to APB, two-flop synchronisers), the configuration
+registers (held stable while the block is disabled and idle, and captured only when the synchronised enable rises), and the
+counter snapshot (held in the main domain and read only after the synchronised acknowledge).
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``zm_clock_gate``, with the test enable tied to ``scan_en``. They gate the
+sketch unit, the selector, the builder, the verify and each macro.
+
+Both resets assert asynchronously into a two-flop synchroniser and release synchronously. Everything behind the
+synchronisers resets synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. In test mode the
+synchronisers pass the reset pin through, so that scan controls the reset. The reset lengths and effects are given in the
+interface document.
+
+Test
+----
+
+Every flip-flop is on one of 16 scan chains in shift mode, 15 clocked by ``clk`` and one by ``pclk``, so that no chain
+crosses a clock domain and none needs a lockup latch. No chain ends on a synchroniser's first stage. Shift mode runs both
+clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.6 to 1, with data flowing from west to east, sized for 56% utilisation of standard cells and
+macros over the core area. The outline is fixed from the synthesis at the chosen ``SKETCH_K`` and is given with its
+derivation in the physical design notes. The input registers, fingerprint and sketch unit take the west part of the core,
+with the sketch store stacked in the south-west corner and its pins facing east into the selector. The hash tables and
+region buffers form a band along the north edge, in pairs whose pin edges face a shared channel, with the region return
+pins above them and the prefetch request pins on the north edge above the west region. The probe sits under the hash
+tables, the builder and verify under the region buffers, the record output at the east end, and the APB registers and
+crossings near the south pins.
+
+Power grid
+----------
+
+M1 and M2 carry the standard cell rails. M5 straps run vertically over the core and the macros and pick up the macros' M4
+supply pins. M6 straps run horizontally and M7 straps vertically, each taking at most 20% of its layer's tracks, which
+leaves both layers for the wide buses between the macros and the logic. The M7 straps are the block's supply pins, and
+the chip's supply lands on them on a lattice 40 um apart on each rail, placed so that a landing row falls inside the macro
+band. The static drop must stay within 3% of the supply on each rail, counting each SRAM at its Liberty's power plus 2 mW.
+
+Timing
+------
+
+The block is timed at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% on-chip variation, setup uncertainty of 3% of
+each period and hold uncertainty of 8 ps. RVT is the main threshold, and LVT and SLVT are allowed with SLVT on at most 25%
+of the cells. The port budgets are in the interface document.
+
+The wide compares between macros are the paths that set the clock. Each minimum tree is pipelined one comparison level a
+stage, and the selector and the verify register the macro outputs before comparing. The probe cannot, because its compare
+falls in the macro's read cycle, so its comparators are placed at the hash tables' pin edges. The builder's
+read-modify-write takes a bank's read data to the same bank's write data in one cycle and is placed there too.
