@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+"""Testbench vectors for tests/cases/, written from the reference model."""
+
+import os
+import random
+import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from zumaia_model import (  # noqa: E402
+    BEAT_BYTES, COUNTER_NAMES, SUPERBLOCK_BYTES, Config, Dma, Frame, Scenario, Timing,
+    check_records, position_hashes, run_scenario,
+)
+
+SKETCH_K = 6
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+PAGE = 8192
+LEAD_ADDRESS = 0xF0000
+
+REG_ANCHOR_MASK = 0x008
+REG_THRESHOLD = 0x00C
+REG_MIN_MATCH = 0x010
+REG_MIN_AGE = 0x014
+REG_SALT = 0x040
+
+
+# content
+
+def edited(data, rng, edits, length=None):
+    """Copy with substitutions, insertions and deletions at random places, cut or padded to
+    the original length."""
+    out = bytearray(data)
+    for _ in range(edits):
+        kind = rng.randrange(3)
+        position = rng.randrange(len(out))
+        size = rng.randrange(1, 13)
+        if kind == 0:
+            for i in range(position, min(position + size, len(out))):
+                out[i] ^= rng.randrange(1, 256)
+        elif kind == 1:
+            out[position:position] = rng.randbytes(size)
+        else:
+            del out[position:position + size]
+    length = len(data) if length is None else length
+    if len(out) < length:
+        out += rng.randbytes(length - len(out))
+    return bytes(out[:length])
+
+
+def periodic(pattern, length=SUPERBLOCK_BYTES):
+    return (pattern * (length // len(pattern) + 1))[:length]
+
+
+def anchored_pattern(rng, period, wanted, mask=0x07):
+    """A pattern of the given period whose shingles anchor at least `wanted` times a period."""
+    while True:
+        pattern = rng.randbytes(period)
+        hashes = position_hashes(periodic(pattern, 64))
+        passing = sum(1 for h in hashes[16:16 + period] if (h >> 27) & mask == 0)
+        if passing >= wanted:
+            return pattern
+
+
+def lead(rng):
+    return Frame(rng.randbytes(4 * BEAT_BYTES), LEAD_ADDRESS)
+
+
+def full(data, page):
+    return Frame(data, page * PAGE)
+
+
+# file writing
+
+def words(values, digits):
+    return "".join("%0*x\n" % (digits, value) for value in values)
+
+
+def input_words(frames):
+    lines = []
+    for frame in frames:
+        gaps = frame.gaps or [0] * frame.beats
+        for beat in range(frame.beats):
+            data = int.from_bytes(frame.data[beat * 8:beat * 8 + 8], "little")
+            last = int(beat == frame.beats - 1)
+            lines.append((gaps[beat] << 128) | (last << 112) | (frame.tuser << 64) | data)
+    return lines
+
+
+def config_writes(config):
+    writes = [
+        (REG_ANCHOR_MASK, config.anchor_mask),
+        (REG_THRESHOLD, config.threshold),
+        (REG_MIN_MATCH, config.min_match),
+        (REG_MIN_AGE, config.min_age),
+    ]
+    if config.salts is not None:
+        writes += [(REG_SALT + 4 * k, salt) for k, salt in enumerate(config.salts)]
+    return [(address << 32) | data for address, data in writes]
+
+
+def write_case(name, scenario, exact=True, timings=None, bench_seed=1):
+    folder = os.path.join(CASES, name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+
+    if exact:
+        result = settle(name, scenario, timings or [Timing()])
+        faults = check_records(result, scenario)
+        if faults:
+            raise SystemExit("%s: %s" % (name, "; ".join(faults)))
+        requests, records, counters = result.outputs()
+    else:
+        result = None
+        requests, records, counters = [], [], []
+
+    inputs = input_words(scenario.frames)
+    image = scenario.memory_image
+    memory = [int.from_bytes(image[i:i + 16], "little") for i in range(0, len(image), 16)]
+    configuration = config_writes(scenario.config)
+    dma = scenario.dma
+    params = [
+        len(inputs), len(records), len(requests), len(configuration), len(memory),
+        dma.latency, dma.beat_gap, scenario.sink_mode, dma.inject_beats, dma.inject_id,
+        dma.short_request, int(exact), bench_seed, scenario.config.k, 0, 0,
+    ]
+
+    def put(file_name, text):
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(text)
+
+    put("params.hex", words(params, 8))
+    put("cfg.hex", words(configuration, 12))
+    put("in.hex", words(inputs, 36))
+    if memory:
+        put("mem.hex", words(memory, 32))
+    if exact:
+        put("pf.hex", words([(request_id << 48) | address for address, request_id in requests], 16))
+        put("rec.hex", words([(last << 64) | word for word, last in records], 17))
+        put("cnt.hex", words(counters, 8))
+    return result, params
+
+
+def settle(name, scenario, timings):
+    """Run every timing assumption; all must agree and none may leave a decision open."""
+    reference = None
+    for timing in timings:
+        result = run_scenario(scenario, timing)
+        open_decisions = result.ambiguous()
+        if open_decisions:
+            lines = ["%s %s at %d (%d)" % (d.kind, d.text, d.time, d.distance) for d in open_decisions]
+            raise SystemExit("%s: ambiguous decisions\n  %s" % (name, "\n  ".join(lines)))
+        if reference is None:
+            reference = result
+        elif result.outputs() != reference.outputs():
+            raise SystemExit("%s: outcome depends on the timing assumption %s" % (name, timing))
+    return reference
+
+
+# The sink's random choices and the phase of its long stalls belong to the testbench, so a
+# back-pressure case must give the same outcome under each of these assumptions.
+def backpressure_timings():
+    items = [Timing(sink_mode=0)]
+    for reserve in (2, 4, 8):
+        for seed in (1, 2, 3):
+            items.append(Timing(sink_mode=1, room_reserve=reserve, sink_seed=seed))
+        for phase in (0, 1, 2):
+            items.append(Timing(sink_mode=2, room_reserve=reserve, sink_phase=phase))
+    return items
+
+
+# cases
+
+def workload(rng):
+    frames = [lead(rng)]
+    originals = [rng.randbytes(SUPERBLOCK_BYTES) for _ in range(7)]
+    for index, data in enumerate(originals):
+        frames.append(full(data, index))
+    for index, data in enumerate(originals):
+        frames.append(full(edited(data, rng, 90), 7 + index))
+    for index in range(2):
+        frames.append(full(rng.randbytes(SUPERBLOCK_BYTES), 14 + index))
+    return Scenario(frames, Config(k=SKETCH_K), Dma(latency=100))
+
+
+def zeros(rng):
+    zero_page = bytes(SUPERBLOCK_BYTES)
+    mixed = bytearray(rng.randbytes(SUPERBLOCK_BYTES))
+    mixed[2048:6144] = bytes(4096)
+    patterns = [
+        anchored_pattern(rng, 1, 1),
+        anchored_pattern(rng, 2, 2),
+        anchored_pattern(rng, 4, 3),
+        anchored_pattern(rng, 8, 4),
+    ]
+    originals = [rng.randbytes(SUPERBLOCK_BYTES), rng.randbytes(SUPERBLOCK_BYTES), zero_page, bytes(mixed)]
+    originals += [periodic(pattern) for pattern in patterns]
+    frames = [lead(rng)]
+    for index, data in enumerate(originals):
+        frames.append(full(data, index))
+    # periodic copies start at another phase, so that the sketch is unchanged
+    for index, data in enumerate(originals):
+        copy = data
+        if index in (0, 1, 3):
+            copy = edited(data, rng, 20)
+        elif index >= 4:
+            copy = data[index - 3:] + data[:index - 3]
+        frames.append(full(copy, 8 + index))
+    for index in range(2):
+        frames.append(full(rng.randbytes(SUPERBLOCK_BYTES), 16 + index))
+    return Scenario(frames, Config(k=SKETCH_K), Dma(latency=100))
+
+
+def frames_case(rng):
+    image = bytearray(rng.randbytes(1 << 18))
+    frames = [lead(rng)]
+    page = [0]
+
+    def add(data, gap=0):
+        frame = Frame(data, page[0] * PAGE)
+        frame.gaps = [gap] + [0] * (len(data) // 8 - 1)
+        frames.append(frame)
+        page[0] += 1
+        return frame
+
+    def short(beats):
+        return rng.randbytes(beats * 8)
+
+    # 200-beat frames, the third a copy of the first
+    b1 = add(short(200))
+    add(short(200))
+    b3 = add(edited(b1.data, rng, 4))
+    add(short(200))
+    # the region of b5 is b3's page, so its tail comes from the memory image
+    tail = bytes(image[b3.tuser + 1600:b3.tuser + 1600 + 800])
+    add(edited(b3.data, rng, 6) + edited(tail, rng, 3), gap=700)
+    add(short(200))
+    add(short(200), gap=700)
+
+    # short frames back to back; the second of each pair and a 1-beat frame are skipped
+    s1 = add(short(32), gap=300)
+    add(short(32))
+    add(short(1))
+    add(edited(s1.data, rng, 1), gap=300)
+    add(short(1))
+    add(short(32))
+    add(short(32), gap=300)
+    add(short(32))
+
+    # over-length frame, then 200-beat frames to finish
+    add(rng.randbytes(1030 * 8), gap=300)
+    add(short(200))
+    add(short(200))
+    add(short(200))
+    return Scenario(frames, Config(k=SKETCH_K), Dma(latency=100), memory_image=bytes(image))
+
+
+def regions(rng):
+    image = bytearray(rng.randbytes(1 << 17))
+    beats = 600
+    originals = [rng.randbytes(beats * 8) for _ in range(7)]
+    frames = [lead(rng)]
+    for index, data in enumerate(originals):
+        frames.append(full(data, index))
+    for index, data in enumerate(originals):
+        frames.append(full(edited(data, rng, 20), 7 + index))
+    for index in range(3):
+        frames.append(full(rng.randbytes(beats * 8), 14 + index))
+    for index, gap in REGION_GAPS.items():
+        set_gap(frames[index], gap)
+    return Scenario(frames, Config(k=SKETCH_K), Dma(latency=1500, inject_beats=40, inject_id=0, short_request=3),
+                    memory_image=bytes(image))
+
+
+REGION_GAPS = {11: 2500, 14: 1800, 15: 1500, 16: 200}
+
+
+def set_gap(frame, gap):
+    gaps = list(frame.gaps or [0] * frame.beats)
+    gaps[0] = gap
+    frame.gaps = gaps
+
+
+def backpressure(rng):
+    originals = [rng.randbytes(SUPERBLOCK_BYTES) for _ in range(4)]
+    frames = [lead(rng)]
+    for index, data in enumerate(originals):
+        frames.append(full(data, index))
+    for index, data in enumerate(originals):
+        frames.append(full(edited(data, rng, 140), 4 + index))
+    for index in range(2):
+        frames.append(full(rng.randbytes(SUPERBLOCK_BYTES), 8 + index))
+    return Scenario(frames, Config(k=SKETCH_K), Dma(latency=100), sink_mode=1)
+
+
+def gaps(rng):
+    originals = [rng.randbytes(SUPERBLOCK_BYTES) for _ in range(5)]
+    frames = [lead(rng)]
+    for index, data in enumerate(originals):
+        frames.append(full(data, index))
+    for index, data in enumerate(originals):
+        frames.append(full(edited(data, rng, 50), 5 + index))
+    for index in range(2):
+        frames.append(full(rng.randbytes(SUPERBLOCK_BYTES), 10 + index))
+    for frame in frames[1:]:
+        values = []
+        for _ in range(frame.beats):
+            roll = rng.random()
+            if roll < 0.70:
+                values.append(0)
+            elif roll < 0.95:
+                values.append(rng.randrange(1, 4))
+            else:
+                values.append(rng.randrange(4, 20))
+        frame.gaps = values
+    return Scenario(frames, Config(k=SKETCH_K), Dma(latency=40, beat_gap=1))
+
+
+def config_case(rng):
+    salts = [rng.getrandbits(32) for _ in range(SKETCH_K)]
+    config = Config(k=SKETCH_K, anchor_mask=0x0B, threshold=6, min_match=40, min_age=1, salts=salts)
+    a = rng.randbytes(SUPERBLOCK_BYTES)
+    b = rng.randbytes(SUPERBLOCK_BYTES)
+    d = rng.randbytes(SUPERBLOCK_BYTES)
+    originals = [a, b, edited(a, rng, 3), d, edited(a, rng, 3), rng.randbytes(SUPERBLOCK_BYTES)]
+    frames = [lead(rng)]
+    for index, data in enumerate(originals):
+        frames.append(full(data, index))
+    frames.append(full(edited(originals[2], rng, 40), 6))
+    frames.append(full(edited(b, rng, 400), 7))
+    frames.append(full(edited(originals[3], rng, 40), 8))
+    for index in range(2):
+        frames.append(full(rng.randbytes(SUPERBLOCK_BYTES), 9 + index))
+    return Scenario(frames, config, Dma(latency=100))
+
+
+def stall_verify(rng):
+    originals = [rng.randbytes(SUPERBLOCK_BYTES) for _ in range(4)]
+    frames = [lead(rng)]
+    for index, data in enumerate(originals):
+        frames.append(full(data, index))
+    for index, data in enumerate(originals):
+        frames.append(full(edited(data, rng, 160), 4 + index))
+    for index in range(2):
+        frames.append(full(rng.randbytes(SUPERBLOCK_BYTES), 8 + index))
+    return Scenario(frames, Config(k=SKETCH_K), Dma(latency=100), sink_mode=2)
+
+
+def summary(name, result, params, scenario):
+    counters = result.counters if result else None
+    line = "%-13s beats %6d  records %4d  requests %2d  cycles %6s" % (
+        name, params[0], params[1], params[2], result.cycles if result else "-")
+    print(line)
+    if counters:
+        print("              " + " ".join("%s=%d" % (n.lower(), v) for n, v in zip(COUNTER_NAMES, counters)))
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    cases = [
+        ("workload", workload, 101, True, None),
+        ("zeros", zeros, 102, True, None),
+        ("frames", frames_case, 103, True, None),
+        ("regions", regions, 104, True, None),
+        ("backpressure", backpressure, 105, True, backpressure_timings()),
+        ("gaps", gaps, 106, True, None),
+        ("config", config_case, 107, True, None),
+        ("stall_verify", stall_verify, 111, True, backpressure_timings()),
+    ]
+    built = {}
+    for name, maker, seed, exact, timings in cases:
+        scenario = maker(random.Random(seed))
+        result, params = write_case(name, scenario, exact, timings)
+        built[name] = scenario
+        summary(name, result, params, scenario)
+
+    for name in ("reset_main", "reset_apb", "reset_both"):
+        result, params = write_case(name, built["workload"], exact=False)
+        summary(name, result, params, built["workload"])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
