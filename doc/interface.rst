@@ -311,6 +311,8 @@ Registers
 ---------
 
 The APB port has a 12-bit byte address and 32-bit data. Accesses complete without wait states except counter reads.
+``apb_pready`` is low while the APB side is in reset and for two ``pclk`` cycles after ``presetn`` is released. Addresses
+that are not word aligned are unmapped.
 
 .. list-table::
    :header-rows: 1

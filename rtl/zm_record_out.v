@@ -109,18 +109,18 @@ module zm_record_out (
     always @(posedge clk) begin
         if (!rst_n) begin
             m_rec_tvalid <= 1'b0;
+            m_rec_tlast <= 1'b0;
         end else if (load_output) begin
             m_rec_tvalid <= 1'b1;
+            m_rec_tlast <= head_entry[64];
         end else if (m_rec_tready) begin
             m_rec_tvalid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (load_output) begin
+        if (load_output)
             m_rec_tdata <= head_entry[63:0];
-            m_rec_tlast <= head_entry[64];
-        end
     end
 
     // room for everything the verify may still send, counted against the

@@ -662,20 +662,54 @@ module zm_verify #(
     wire       short_match = p4_end && (p4_length < 14'd8);
     wire       long_match = p4_end && (p4_length >= min_length);
 
-    assign header_pop = p4_valid && p4_first;
+    // record output register
+    reg        p5_valid;
+    reg        p5_header;
+    reg        p5_match;
+    reg        p5_close;
+    reg        p5_end;
+    reg [13:0] p5_length;
+    reg [12:0] p5_input_start;
+    reg [12:0] p5_region_start;
 
-    assign rec_valid = p4_valid && (p4_first || long_match || p4_last);
-    assign rec_header = header_pop;
-    assign rec_match = p4_valid && long_match;
-    assign rec_close = p4_valid && p4_last;
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            p5_valid <= 1'b0;
+            p5_header <= 1'b0;
+            p5_match <= 1'b0;
+            p5_close <= 1'b0;
+            p5_end <= 1'b0;
+        end else begin
+            p5_valid <= p4_valid && (p4_first || long_match || p4_last);
+            p5_header <= p4_valid && p4_first;
+            p5_match <= p4_valid && long_match;
+            p5_close <= p4_valid && p4_last;
+            p5_end <= p4_valid && p4_end;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (p4_valid) begin
+            p5_length <= p4_length;
+            p5_input_start <= p4_input_start;
+            p5_region_start <= p4_region_start;
+        end
+    end
+
+    assign header_pop = p5_header;
+
+    assign rec_valid = p5_valid;
+    assign rec_header = p5_header;
+    assign rec_match = p5_match;
+    assign rec_close = p5_close;
     assign rec_after_reset = header_after_reset[header_read];
     assign rec_region_used = header_used[header_read];
     assign rec_dropped = header_dropped[header_read];
     assign rec_seq = header_seq[header_read];
     assign rec_region_addr = header_addr[header_read];
-    assign rec_length = p4_length;
-    assign rec_region_offset = p4_region_start;
-    assign rec_input_offset = p4_input_start;
+    assign rec_length = p5_length;
+    assign rec_region_offset = p5_region_start;
+    assign rec_input_offset = p5_input_start;
 
     // superblock done and events
     reg [11:0] current_seq;
@@ -696,10 +730,10 @@ module zm_verify #(
         end else begin
             sb_done <= rec_close;
             if (rec_close)
-                sb_done_seq <= p4_first ? rec_seq : current_seq;
+                sb_done_seq <= p5_header ? rec_seq : current_seq;
             if (header_pop)
                 current_seq <= rec_seq;
-            attempts_open <= attempts_open + {3'd0, step && att_start} - {3'd0, p4_valid && p4_end};
+            attempts_open <= attempts_open + {3'd0, step && att_start} - {3'd0, p5_end};
             evt_hits_dropped <= repeats + {1'b0, head_dropped || head_stale};
             evt_shingle_mismatches <= p4_valid && short_match;
             evt_records <= rec_match;
@@ -727,7 +761,7 @@ module zm_verify #(
             line_busy = line_busy || line_valid[i];
     end
 
-    wire busy = line_busy || as_valid || rs_fresh || p1_valid || p2_valid || p3_valid || p4_valid
+    wire busy = line_busy || as_valid || rs_fresh || p1_valid || p2_valid || p3_valid || p4_valid || p5_valid || p5_end
                 || (|hit_in_valid) || !hit_empty || (header_count != {(HEADER_BITS + 1){1'b0}}) || fs_pending
                 || (attempts_open != 4'd0);
     wire events_pending = sb_done || (evt_hits_dropped != 2'd0) || evt_shingle_mismatches || evt_records;

@@ -557,7 +557,7 @@ module zumaia_mf_tb;
         if (data[61]) begin
             rec_slot = find_region(data[47:0], seq);
             if (rec_slot < 0)
-                fail($sformatf("header %0d claims region %012x, which was not returned complete for it since the last main reset",
+                fail($sformatf("header %0d claims region %012x, not returned complete for it since the main reset",
                                seq, data[47:0]));
             rec_slot_order = slot_order[rec_slot];
             regions_used_since_reset = regions_used_since_reset + 1;
@@ -597,14 +597,15 @@ module zumaia_mf_tb;
             fail($sformatf("match at input offset %0d overlaps or precedes the previous one ending at %0d", offset,
                            rec_previous_end));
         if (offset + length > available)
-            fail($sformatf("match at %0d length %0d runs past the %0d input bytes received", offset, length, available));
+            fail($sformatf("match at %0d length %0d runs past the %0d input bytes received", offset, length,
+                           available));
         if (region_offset + length > REGION_BEATS * 16)
             fail($sformatf("match at region offset %0d length %0d runs past the region", region_offset, length));
 
         for (int k = 0; k < length; k++)
             if (input_byte(rec_seq, offset + k) != region_byte(rec_slot, region_offset + k))
-                fail($sformatf("superblock %0d match (%0d, %0d, %0d): byte %0d differs from the region", rec_seq, offset,
-                               region_offset, length, k));
+                fail($sformatf("superblock %0d match (%0d, %0d, %0d): byte %0d differs from the region", rec_seq,
+                               offset, region_offset, length, k));
 
         if (region_offset + length < REGION_BEATS * 16) begin
             if (offset + length < available &&
@@ -718,7 +719,7 @@ module zumaia_mf_tb;
                 fail($sformatf("request for address %012x after superblock %0d, which should select no row", m_pf_addr,
                                last_ended_seq));
             if (m_pf_addr != expected_address[last_ended_seq])
-                fail($sformatf("superblock %0d requests %012x, expected %012x from the most recent identical superblock",
+                fail($sformatf("superblock %0d requests %012x, expected %012x, the most recent identical one",
                                last_ended_seq, m_pf_addr, expected_address[last_ended_seq]));
             request_seen[last_ended_seq] = 1'b1;
         end
@@ -1265,7 +1266,8 @@ module zumaia_mf_tb;
 
     function automatic bit return_meets_open_frame();
         return transfer_active && transfer_slot != INJECTED && transfer_beat >= 128 && !rec_expect_header &&
-               rec_frame_records >= 1 && frame_open && superblock_beats[current_seq] >= 64 && superblock_beats[current_seq] <= 960;
+               rec_frame_records >= 1 && frame_open && superblock_beats[current_seq] >= 64 &&
+               superblock_beats[current_seq] <= 960;
     endfunction
 
     function automatic bit request_waiting();
@@ -1434,7 +1436,11 @@ module zumaia_mf_tb;
             gap[f] = 0;
         end
         source[30] = 20;
+        source[45] = 44;
+        source[65] = 64;
         source[66] = 10;
+        source[72] = 44;
+        source[80] = 64;
         source[70] = 67;
         source[74] = 20;
         source[78] = 10;
@@ -1569,8 +1575,9 @@ module zumaia_mf_tb;
             reset_during_read(1, offset, offset == 0 ? count : 32'h0);
         for (int offset = 0; offset <= span + 2; offset++)
             reset_during_read(3, offset, 32'h0);
-        $display("counter reads cut by rst_n: %0d returned data, %0d pslverr; by presetn: %0d returned data, %0d cut short; by both: %0d returned data, %0d pslverr, %0d cut short",
-                 sweep_tally[1][0], sweep_tally[1][1], sweep_tally[2][0], sweep_tally[2][2], sweep_tally[3][0],
+        $display("counter reads cut by rst_n: %0d returned data, %0d pslverr", sweep_tally[1][0], sweep_tally[1][1]);
+        $display("counter reads cut by presetn: %0d returned data, %0d cut short", sweep_tally[2][0], sweep_tally[2][2]);
+        $display("counter reads cut by both resets: %0d returned data, %0d pslverr, %0d cut short", sweep_tally[3][0],
                  sweep_tally[3][1], sweep_tally[3][2]);
 
         directed_run();
@@ -1607,8 +1614,9 @@ module zumaia_mf_tb;
 
         if (test_name == "workload")
             report_figures();
-        $display("%0d beats, %0d record frames, %0d match records checked against their regions, %0d requests, %0d clk cycles",
-                 beats_accepted, rec_frames_done, records_checked, pf_ptr, cycle);
+        $display("%0d beats, %0d record frames, %0d match records checked against their regions", beats_accepted,
+                 rec_frames_done, records_checked);
+        $display("%0d requests, %0d clk cycles", pf_ptr, cycle);
         $display("BENCH PASS");
         $finish;
     end
