@@ -22,8 +22,12 @@ module zm_builder (
     output wire [7:0]   ins_row1,
     output wire [30:0]  ins_entry0,
     output wire [30:0]  ins_entry1,
-    input  wire [1:0]   ins_written_a,
-    input  wire [1:0]   ins_written_b,
+    input  wire [511:0] written_flags_a,
+    input  wire [511:0] written_flags_b,
+    output wire [1:0]   flag_set_a,
+    output wire [1:0]   flag_set_b,
+    output wire [7:0]   flag_row0,
+    output wire [7:0]   flag_row1,
 
     output reg  [1:0]   evt_inserts,
     output reg  [4:0]   evt_inserts_dropped
@@ -47,6 +51,8 @@ module zm_builder (
     wire [1:0] queue_pending_a;
     wire [1:0] queue_pending_b;
     wire [1:0] write_done;
+    wire [3:0] flag_sets;
+    wire [15:0] flag_rows;
     wire [5:0] bank_dropped;
 
     zm_clock_gate clock_gate (
@@ -147,86 +153,171 @@ module zm_builder (
             reg [SLOT_BITS-1:0] slot [0:7];
             reg [3:0] count;
             reg rmw_active;
-            reg rmw_table;
-            reg [7:0] rmw_row;
-            reg [30:0] rmw_entry;
+            reg head_written;
+            reg port_table;
+            reg [7:0] port_row;
+            reg [30:0] port_entry;
+            reg [1:0] flag_set;
+            reg [7:0] flag_row;
+            reg [1:0] slot_pending;
 
             // slot layout {table, generation, row, tag, offset}
             wire [SLOT_BITS-1:0] head = slot[0];
             wire head_table = head[40];
             wire head_generation = head[39];
             wire [7:0] head_row = head[38:31];
-            wire [30:0] head_entry = head[30:0];
+            wire next_table = slot[1][40];
+            wire [7:0] next_row = slot[1][38:31];
+
+            // queue fill
+            reg [8:0] level;
+            reg [7:0] occupied;
+            integer n;
+            always @* begin
+                for (n = 0; n < 9; n = n + 1)
+                    level[n] = (count == n[3:0]);
+                for (n = 0; n < 8; n = n + 1)
+                    occupied[n] = (count > n[3:0]);
+            end
 
             // pop
             wire head_live = insert_enable[head_table] & (head_generation == generation[head_table]);
             wire pop = ~rmw_active & (count != 4'd0);
             wire start = pop & head_live;
             wire discard = pop & ~head_live;
-            wire row_written = head_table ? ins_written_b[bank] : ins_written_a[bank];
-            wire single_write = start & ~row_written;
-            wire rmw_start = start & row_written;
+            wire single_write = start & ~head_written;
+            wire rmw_start = start & head_written;
 
-            assign ins_ce_a[bank] = (start & ~head_table) | (rmw_active & ~rmw_table);
-            assign ins_ce_b[bank] = (start & head_table) | (rmw_active & rmw_table);
-            assign ins_we[bank] = rmw_active | ~row_written;
+            // table port
+            // The port registers hold the RMW entry while rmw_active is set and a copy of the
+            // head otherwise, so the macro address and the merge compare start at a flop.
+            assign ins_ce_a[bank] = (start | rmw_active) & ~port_table;
+            assign ins_ce_b[bank] = (start | rmw_active) & port_table;
+            assign ins_we[bank] = rmw_active | ~head_written;
             assign ins_merge[bank] = rmw_active;
-            assign ins_rows[8*bank +: 8] = rmw_active ? rmw_row : head_row;
-            assign ins_entries[31*bank +: 31] = rmw_active ? rmw_entry : head_entry;
+            assign ins_rows[8*bank +: 8] = port_row;
+            assign ins_entries[31*bank +: 31] = port_entry;
             assign write_done[bank] = single_write | rmw_active;
 
             // push after the pop
+            wire [7:0] tail_at = pop ? level[8:1] : level[7:0];
+            wire [7:0] second_at = {tail_at[6:0], 1'b0};
+            wire full_after_pop = level[8] & rmw_active;
+            wire room_for_two = (count < 4'd7) | (level[7] & ~rmw_active);
             wire [3:0] count_after_pop = count - {3'd0, pop};
             wire offer0 = offer_first[bank];
             wire offer1 = offer_second[bank];
-            wire push0 = push_enable & offer0 & ~count_after_pop[3];
-            wire push1 = push_enable & offer1 & (count_after_pop < 4'd7);
-            wire [SLOT_BITS-1:0] new0 = {offer_table, push_generation, offer_entry[ENTRY_BITS*(2*bank) +: ENTRY_BITS]};
-            wire [SLOT_BITS-1:0] new1 = {offer_table, push_generation, offer_entry[ENTRY_BITS*(2*bank+1) +: ENTRY_BITS]};
-            wire [1:0] push_dropped = {1'b0, offer_valid & offer0 & ~push0} + {1'b0, offer_valid & offer1 & ~push1};
+            wire push0 = push_enable & offer0 & ~full_after_pop;
+            wire push1 = push_enable & offer1 & room_for_two;
+            wire [ENTRY_BITS-1:0] offer0_entry = offer_entry[ENTRY_BITS*(2*bank) +: ENTRY_BITS];
+            wire [ENTRY_BITS-1:0] offer1_entry = offer_entry[ENTRY_BITS*(2*bank+1) +: ENTRY_BITS];
+            wire [SLOT_BITS-1:0] new0 = {offer_table, push_generation, offer0_entry};
+            wire [SLOT_BITS-1:0] new1 = {offer_table, push_generation, offer1_entry};
 
-            assign bank_dropped[3*bank +: 3] = {1'b0, push_dropped} + {2'b00, discard};
+            assign bank_dropped[3*bank +: 3] = {offer_valid & offer1 & ~push1, offer_valid & offer0 & ~push0, discard};
 
             integer i;
             always @(posedge gclk) begin
                 for (i = 0; i < 8; i = i + 1) begin
-                    if (push0 && count_after_pop == i[3:0])
+                    if (push0 && tail_at[i])
                         slot[i] <= new0;
-                    else if (push1 && count_after_pop + 4'd1 == i[3:0])
+                    else if (push1 && second_at[i])
                         slot[i] <= new1;
                     else if (pop && i < 7)
                         slot[i] <= slot[i + 1];
                 end
             end
 
+            wire take_offer = push0 & tail_at[0];
+            wire [39:0] port_next = take_offer ? {offer_table, offer0_entry}
+                                  : pop ? {next_table, slot[1][38:0]}
+                                  : {head_table, head[38:0]};
+
+            always @(posedge gclk) begin
+                if (!rmw_start) begin
+                    port_table <= port_next[39];
+                    port_row <= port_next[38:31];
+                    port_entry <= port_next[30:0];
+                end
+            end
+
+            // written flag update
+            // The table sets a row's flag one cycle after the macro write, from these registers,
+            // and a table clear in the write cycle cancels the set as it clears the flags.
+            wire write_valid = rmw_active | single_write;
+            wire [1:0] flag_set_next = {write_valid & port_table & ~table_handover[1],
+                                        write_valid & ~port_table & ~table_handover[0]};
+
+            always @(posedge gclk) begin
+                if (!rst_n)
+                    flag_set <= 2'b00;
+                else
+                    flag_set <= flag_set_next;
+            end
+
+            always @(posedge gclk) begin
+                flag_row <= port_row;
+            end
+
+            assign flag_sets[2*bank +: 2] = flag_set;
+            assign flag_rows[8*bank +: 8] = flag_row;
+
+            // written flag of the next head
+            // The flag of whichever entry is the head next cycle is looked up now, and this
+            // cycle's write and table clear are applied to it as the flag array will see them,
+            // so the pop decision needs no lookup in the flag array. The array lags the writes
+            // by one cycle, so the set still pending in flag_set is merged into each lookup.
+            wire [255:0] flags_a = written_flags_a[256*bank +: 256];
+            wire [255:0] flags_b = written_flags_b[256*bank +: 256];
+            wire [7:0] offer_row = offer0_entry[38:31];
+            wire next_stored = next_table ? flags_b[next_row] : flags_a[next_row];
+            wire offer_stored = offer_table ? flags_b[offer_row] : flags_a[offer_row];
+            wire next_flag = next_stored | (flag_set[next_table] & (flag_row == next_row));
+            wire offer_flag = offer_stored | (flag_set[offer_table] & (flag_row == offer_row));
+
+            wire port_is_head = (port_table == head_table) & (port_row == head_row);
+            wire port_is_next = (port_table == next_table) & (port_row == next_row);
+            wire port_is_offer = (port_table == offer_table) & (port_row == offer_row);
+
+            wire head_flag_after = ~table_handover[head_table] & (head_written | (rmw_active & port_is_head));
+            wire next_flag_after = ~table_handover[next_table] & (next_flag | (single_write & port_is_next));
+            wire offer_flag_after = ~table_handover[offer_table] & (offer_flag | (write_valid & port_is_offer));
+
+            wire head_written_next = take_offer ? offer_flag_after
+                                   : pop ? next_flag_after
+                                   : head_flag_after;
+
+            // pending entries per table, as seen after this cycle
+            reg [1:0] queue_has;
+            reg [1:0] tail_has;
+            integer k;
+            always @* begin
+                queue_has = 2'b00;
+                tail_has = 2'b00;
+                for (k = 0; k < 8; k = k + 1) begin
+                    if (occupied[k]) begin
+                        queue_has = queue_has | {slot[k][40], ~slot[k][40]};
+                        if (k > 0)
+                            tail_has = tail_has | {slot[k][40], ~slot[k][40]};
+                    end
+                end
+            end
+
+            wire [1:0] rmw_pending_next = {rmw_start & head_table, rmw_start & ~head_table};
+            wire [1:0] push_pending_next = {push0 & offer_table, push0 & ~offer_table};
+            wire [1:0] slot_pending_next = rmw_pending_next | push_pending_next | (pop ? tail_has : queue_has);
+
             always @(posedge gclk) begin
                 if (!rst_n) begin
                     count <= 4'd0;
                     rmw_active <= 1'b0;
+                    head_written <= 1'b0;
+                    slot_pending <= 2'b00;
                 end else begin
                     count <= count_after_pop + {3'd0, push0} + {3'd0, push1};
                     rmw_active <= rmw_start;
-                end
-            end
-
-            always @(posedge gclk) begin
-                if (rmw_start) begin
-                    rmw_table <= head_table;
-                    rmw_row <= head_row;
-                    rmw_entry <= head_entry;
-                end
-            end
-
-            // pending entries per table
-            reg [1:0] slot_pending;
-            integer k;
-            always @* begin
-                slot_pending = {rmw_active & rmw_table, rmw_active & ~rmw_table};
-                for (k = 0; k < 8; k = k + 1) begin
-                    if (k < count) begin
-                        slot_pending[0] = slot_pending[0] | ~slot[k][40];
-                        slot_pending[1] = slot_pending[1] | slot[k][40];
-                    end
+                    head_written <= head_written_next;
+                    slot_pending <= slot_pending_next;
                 end
             end
 
@@ -235,6 +326,11 @@ module zm_builder (
             assign queue_busy[bank] = (count != 4'd0) | rmw_active;
         end
     endgenerate
+
+    assign flag_set_a = {flag_sets[2], flag_sets[0]};
+    assign flag_set_b = {flag_sets[3], flag_sets[1]};
+    assign flag_row0 = flag_rows[7:0];
+    assign flag_row1 = flag_rows[15:8];
 
     assign ins_row0 = ins_rows[7:0];
     assign ins_row1 = ins_rows[15:8];
@@ -245,9 +341,27 @@ module zm_builder (
     assign insert_pending[1] = hash_pending[1] | (offer_valid & offer_table) | |queue_pending_b;
 
     // event counts
-    wire [4:0] dropped_total = (offer_valid ? offer_dropped : 5'd0)
-                             + {2'b00, bank_dropped[2:0]}
-                             + {2'b00, bank_dropped[5:3]};
+    wire [1:0] bank0_dropped = {(bank_dropped[0] & bank_dropped[1]) | (bank_dropped[2] & (bank_dropped[0] | bank_dropped[1])),
+                                ^bank_dropped[2:0]};
+    wire [1:0] bank1_dropped = {(bank_dropped[3] & bank_dropped[4]) | (bank_dropped[5] & (bank_dropped[3] | bank_dropped[4])),
+                                ^bank_dropped[5:3]};
+    wire [2:0] bank_dropped_count = {1'b0, bank0_dropped} + {1'b0, bank1_dropped};
+
+    // The sums for every possible queue drop count are formed from the offer stage registers
+    // and the late count only selects one, to keep the adder off the queue decision path.
+    wire [4:0] offer_part = offer_valid ? offer_dropped : 5'd0;
+    reg [4:0] dropped_total;
+    always @* begin
+        case (bank_dropped_count)
+            3'd0: dropped_total = offer_part;
+            3'd1: dropped_total = offer_part + 5'd1;
+            3'd2: dropped_total = offer_part + 5'd2;
+            3'd3: dropped_total = offer_part + 5'd3;
+            3'd4: dropped_total = offer_part + 5'd4;
+            3'd5: dropped_total = offer_part + 5'd5;
+            default: dropped_total = offer_part + 5'd6;
+        endcase
+    end
 
     always @(posedge gclk) begin
         if (!rst_n) begin
@@ -266,6 +380,7 @@ module zm_builder (
                         | anchor_valid
                         | offer_valid
                         | |queue_busy
+                        | |flag_sets
                         | |table_handover
                         | (evt_inserts != 2'd0)
                         | (evt_inserts_dropped != 5'd0);

@@ -45,19 +45,27 @@ module zm_control #(
     wire at_boundary = ~accept_frames & ~frame_open;
     wire units_idle = selector_idle & region_idle & verify_idle & record_empty;
 
+    // the units raise their busy flags a few cycles after the last beat, so idle waits for them to settle
+    reg [3:0] quiet_cycles;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             running <= 1'b0;
             accept_frames <= 1'b0;
             idle <= 1'b0;
             cfg_capture <= 1'b0;
+            quiet_cycles <= 4'd0;
         end else begin
             if (start)
                 running <= 1'b1;
             else if (at_boundary)
                 running <= 1'b0;
             accept_frames <= enable_sync & (running | start);
-            idle <= ~running & ~start & ~frame_open & units_idle;
+            if (running | start | frame_open | ~units_idle)
+                quiet_cycles <= 4'd0;
+            else if (quiet_cycles != 4'd15)
+                quiet_cycles <= quiet_cycles + 4'd1;
+            idle <= (quiet_cycles == 4'd15) & ~running & ~start & ~frame_open & units_idle;
             cfg_capture <= start;
         end
     end

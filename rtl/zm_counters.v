@@ -45,8 +45,6 @@ module zm_counters #(
     };
 
     reg [COUNTERS*EVENT_WIDTH-1:0] event_counts;
-    reg [COUNTERS*32-1:0]          counts;
-    integer                        index;
 
     // event counts are registered first because they arrive from every unit
     always @(posedge clk) begin
@@ -56,14 +54,39 @@ module zm_counters #(
             event_counts <= events;
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            counts <= {COUNTERS*32{1'b0}};
-        end else begin
-            for (index = 0; index < COUNTERS; index = index + 1)
-                counts[32*index +: 32] <= counts[32*index +: 32] + {{(32-EVENT_WIDTH){1'b0}}, event_counts[EVENT_WIDTH*index +: EVENT_WIDTH]};
+    // each counter is split in halves with a registered carry between them to keep the carry
+    // chain within a cycle. the true value is {high + carry, low}, which is also the next high
+    // half, so the snapshot takes that sum and never misses a pending carry.
+    localparam LOW_BITS = 16;
+    localparam HIGH_BITS = 32 - LOW_BITS;
+
+    wire [COUNTERS*32-1:0] counts;
+
+    genvar g;
+    generate
+        for (g = 0; g < COUNTERS; g = g + 1) begin : counter
+            reg  [LOW_BITS-1:0]  low;
+            reg  [HIGH_BITS-1:0] high;
+            reg                  carry;
+
+            wire [LOW_BITS:0]    low_sum = {1'b0, low} + {{(LOW_BITS+1-EVENT_WIDTH){1'b0}}, event_counts[EVENT_WIDTH*g +: EVENT_WIDTH]};
+            wire [HIGH_BITS-1:0] high_sum = high + {{(HIGH_BITS-1){1'b0}}, carry};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    low <= {LOW_BITS{1'b0}};
+                    high <= {HIGH_BITS{1'b0}};
+                    carry <= 1'b0;
+                end else begin
+                    low <= low_sum[LOW_BITS-1:0];
+                    high <= high_sum;
+                    carry <= low_sum[LOW_BITS];
+                end
+            end
+
+            assign counts[32*g +: 32] = {high_sum, low};
         end
-    end
+    endgenerate
 
     // snapshot handshake
     wire req_sync;

@@ -11,7 +11,10 @@ module zm_hash_table (
     input  wire [7:0]  ins_row1,
     input  wire [30:0] ins_entry0,
     input  wire [30:0] ins_entry1,
-    output wire [1:0]  ins_written,
+    input  wire [1:0]  flag_set,
+    input  wire [7:0]  flag_row0,
+    input  wire [7:0]  flag_row1,
+    output wire [511:0] written_flags,
 
     input  wire [1:0]  lk_valid,
     input  wire [7:0]  lk_row0,
@@ -25,6 +28,7 @@ module zm_hash_table (
 
     wire [15:0] ins_rows = {ins_row1, ins_row0};
     wire [61:0] ins_entries = {ins_entry1, ins_entry0};
+    wire [15:0] flag_rows = {flag_row1, flag_row0};
     wire [15:0] lk_rows = {lk_row1, lk_row0};
     wire [35:0] lk_tags = {lk_tag1, lk_tag0};
     wire [25:0] lk_offsets;
@@ -34,6 +38,7 @@ module zm_hash_table (
         for (bank = 0; bank < 2; bank = bank + 1) begin : bank_slice
             wire [7:0] ins_row = ins_rows[8*bank +: 8];
             wire [30:0] ins_entry = ins_entries[31*bank +: 31];
+            wire [7:0] flag_row = flag_rows[8*bank +: 8];
             wire [7:0] lk_row = lk_rows[8*bank +: 8];
             wire [17:0] lk_tag = lk_tags[18*bank +: 18];
 
@@ -68,14 +73,16 @@ module zm_hash_table (
                 .rdata       (rdata)
             );
 
-            assign ins_written[bank] = written[ins_row];
+            assign written_flags[256*bank +: 256] = written;
 
             // written flags
+            // A flag is set in the cycle after its macro write, from the builder's registered
+            // row, to keep the row decode off the insert decision path.
             always @(posedge clk) begin
                 if (!rst_n || clear_written)
                     written <= 256'd0;
-                else if (macro_we)
-                    written[ins_row] <= 1'b1;
+                else if (flag_set[bank])
+                    written[flag_row] <= 1'b1;
             end
 
             // lookup request stage
@@ -87,7 +94,7 @@ module zm_hash_table (
             end
 
             always @(posedge clk) begin
-                lk_row_written <= written[lk_row];
+                lk_row_written <= written[lk_row] | (flag_set[bank] & (flag_row == lk_row));
                 lk_tag_held <= lk_tag;
             end
 

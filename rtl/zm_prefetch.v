@@ -34,8 +34,8 @@ module zm_prefetch (
     output wire [1:0]   insert_enable,
     input  wire [1:0]   insert_pending,
 
-    output reg          region_used,
-    output reg  [47:0]  region_addr,
+    output wire         region_used,
+    output wire [47:0]  region_addr,
     output reg          region_idle,
 
     output reg          evt_prefetches,
@@ -150,13 +150,16 @@ module zm_prefetch (
 
     // superblock tracking
     wire frame_table = frame_seq[0];
-    wire frame_uses_region = frame_start
-                           & ~frame_dropped
-                           & building[frame_table]
-                           & complete[frame_table]
-                           & (region_target[frame_table] == frame_seq)
-                           & ~insert_pending[frame_table]
-                           & ~(beat_valid & (beat_table == frame_table));
+    wire ready_even = building[0]
+                    & complete[0]
+                    & (region_target[0] == frame_seq)
+                    & ~(beat_valid & ~beat_table);
+    wire ready_odd = building[1]
+                   & complete[1]
+                   & (region_target[1] == frame_seq)
+                   & ~(beat_valid & beat_table);
+
+    wire frame_ready = ~frame_dropped & (frame_table ? ready_odd : ready_even);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -168,15 +171,36 @@ module zm_prefetch (
         end
     end
 
+    // region use at the frame start
+    // The builder's pending flag is combinational and arrives late in the cycle. It is sampled
+    // on its own at the frame start and combined with the rest of the decision after the
+    // register, so the outcome is the same as deciding in the frame start cycle.
+    reg        region_ready;
+    reg        region_busy;
+    reg [47:0] frame_base;
+    reg        frame_started;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            region_used <= 1'b0;
-            region_addr <= 48'd0;
-        end else if (frame_start) begin
-            region_used <= frame_uses_region;
-            region_addr <= frame_uses_region ? region_base[frame_table] : 48'd0;
+            region_ready <= 1'b0;
+            frame_started <= 1'b0;
+        end else begin
+            if (frame_start)
+                region_ready <= frame_ready;
+            frame_started <= frame_start;
         end
     end
+
+    // loaded at every frame start and only seen while region_ready is set
+    always @(posedge clk) begin
+        if (frame_start) begin
+            region_busy <= insert_pending[frame_table];
+            frame_base <= region_base[frame_table];
+        end
+    end
+
+    assign region_used = region_ready & ~region_busy;
+    assign region_addr = region_used ? frame_base : 48'd0;
 
     // buffer of each parity busy from its superblock's start until its verify is done
     integer p;
@@ -324,7 +348,7 @@ module zm_prefetch (
                          & ~|insert_pending;
             evt_prefetches <= accept;
             evt_prefetches_cancelled <= cancel | replace;
-            evt_regions_used <= frame_uses_region;
+            evt_regions_used <= frame_started & region_used;
             evt_region_beats_drained <= rx_drain;
         end
     end

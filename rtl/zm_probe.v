@@ -245,14 +245,27 @@ module zm_probe #(
     assign hit_offset1 = bank1_first ? result_offset0 : result_offset1;
 
     // events
+    // the dropped count takes one more cycle than the others, because the anchor count and
+    // the bank picks are only ready late in the fingerprint cycle
+    reg       drop_valid;
+    reg [2:0] drop_anchors;
+    reg [1:0] drop_probes;
+
+    always @(posedge clk) begin
+        drop_anchors <= anchor_count;
+        drop_probes <= probe_count;
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            drop_valid <= 1'b0;
             evt_probes <= 2'd0;
             evt_probes_dropped <= 3'd0;
             evt_hits <= 2'd0;
         end else begin
+            drop_valid <= probing;
             evt_probes <= probe_count;
-            evt_probes_dropped <= probing ? (anchor_count - {1'b0, probe_count}) : 3'd0;
+            evt_probes_dropped <= drop_valid ? (drop_anchors - {1'b0, drop_probes}) : 3'd0;
             evt_hits <= {1'b0, result_hit[0]} + {1'b0, result_hit[1]};
         end
     end

@@ -43,13 +43,17 @@ module zm_record_out (
     wire       close = rec_valid && rec_close;
 
     // at most two of the hold, the header and the match exist at once, because
-    // a header always follows a closed frame and so finds the hold empty
+    // a header always follows a closed frame and so finds the hold empty. the
+    // write count is decoded from these flags rather than added, to keep the
+    // bank enables short.
     wire [63:0] first_in = take_header ? header_word : match_word;
     wire [63:0] write_word0 = hold_valid ? hold_word : first_in;
-    wire [1:0]  in_count = {1'b0, take_header} + {1'b0, take_match};
-    wire [1:0]  all_count = in_count + {1'b0, hold_valid};
-    wire [1:0]  write_count = close ? all_count : (all_count == 2'd0 ? 2'd0 : all_count - 2'd1);
-    wire        hold_next = !close && (all_count != 2'd0);
+    wire        any_in = take_header || take_match;
+    wire        one_or_more = hold_valid || any_in;
+    wire        two_or_more = (hold_valid && any_in) || (take_header && take_match);
+    wire        write0 = close ? one_or_more : two_or_more;
+    wire        write1 = close && two_or_more;
+    wire        hold_next = !close && one_or_more;
     wire [63:0] hold_word_next = take_match ? match_word : first_in;
 
     // fifo in two banks so that two records can be written in one cycle
@@ -59,17 +63,32 @@ module zm_record_out (
     reg [3:0]  read_ptr;
     reg [4:0]  fifo_count;
 
-    wire        write0 = write_count != 2'd0;
-    wire        write1 = write_count == 2'd2;
-    wire        last0 = close && (write_count == 2'd1);
+    wire        last0 = close && !write1;
     wire        last1 = close;
     wire [3:0]  write_ptr1 = write_ptr + 4'd1;
+    wire [3:0]  write_ptr2 = write_ptr + 4'd2;
     wire [64:0] entry0 = {last0, write_word0};
     wire [64:0] entry1 = {last1, match_word};
 
     wire        fifo_empty = fifo_count == 5'd0;
     wire        load_output = !fifo_empty && (!m_rec_tvalid || m_rec_tready);
     wire [64:0] head_entry = read_ptr[0] ? bank_odd[read_ptr[3:1]] : bank_even[read_ptr[3:1]];
+
+    // fifo level, the sums are formed from the register alone and selected late
+    wire [4:0]  fifo_count_less = fifo_count - 5'd1;
+    wire [4:0]  fifo_count_more = fifo_count + 5'd1;
+    wire [4:0]  fifo_count_most = fifo_count + 5'd2;
+    reg  [4:0]  fifo_count_next;
+
+    always @(*) begin
+        case ({write1, write0 && !write1, load_output})
+            3'b001:  fifo_count_next = fifo_count_less;
+            3'b010:  fifo_count_next = fifo_count_more;
+            3'b100:  fifo_count_next = fifo_count_most;
+            3'b101:  fifo_count_next = fifo_count_more;
+            default: fifo_count_next = fifo_count;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -80,15 +99,18 @@ module zm_record_out (
         end else begin
             if (rec_valid)
                 hold_valid <= hold_next;
-            write_ptr <= write_ptr + {2'd0, write_count};
+            if (write1)
+                write_ptr <= write_ptr2;
+            else if (write0)
+                write_ptr <= write_ptr1;
             if (load_output)
                 read_ptr <= read_ptr + 4'd1;
-            fifo_count <= fifo_count + {3'd0, write_count} - {4'd0, load_output};
+            fifo_count <= fifo_count_next;
         end
     end
 
     always @(posedge clk) begin
-        if (hold_next && in_count != 2'd0)
+        if (hold_next && any_in)
             hold_word <= hold_word_next;
     end
 
@@ -137,13 +159,15 @@ module zm_record_out (
     assign record_idle = fifo_empty && !hold_valid && !m_rec_tvalid;
 
 `ifndef SYNTHESIS
+    wire [1:0] write_count = {write1, write0 && !write1};
+
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(rec_valid && hold_valid && take_header))
                 else $error("header while a record is held");
             assert ({1'b0, fifo_count} + {4'd0, write_count} <= 6'd16)
                 else $error("record fifo overflow");
-            assert (!(close && all_count == 2'd0))
+            assert (!(close && !one_or_more))
                 else $error("frame closed without a record");
         end
     end

@@ -277,10 +277,10 @@ module zm_verify #(
     wire       offer1 = hit_in_valid[1] && !repeat1;
 
     wire       hit_empty = hit_count == {(HIT_BITS + 1){1'b0}};
-    wire [2:0] head_seq = hit_entry_seq[hit_read];
-    wire [9:0] head_beat = hit_entry_beat[hit_read];
-    wire [2:0] head_byte = hit_entry_byte[hit_read];
-    wire [14:0] head_region = hit_entry_region[hit_read];
+    reg  [2:0] head_seq;
+    reg  [9:0] head_beat;
+    reg  [2:0] head_byte;
+    reg  [14:0] head_region;
     wire [2:0] head_age = as_seq - head_seq;
     wire       head_here = !hit_empty && as_valid && as_beat && (head_seq == as_seq);
     wire       head_now = head_here && (head_beat == as_index);
@@ -316,18 +316,44 @@ module zm_verify #(
         end
     end
 
+    wire [14:0] region0 = {2'b00, hit_in_offset0} - {12'd0, hit_in_start0[2:0]};
+    wire [14:0] region1 = {2'b00, hit_in_offset1} - {12'd0, hit_in_start1[2:0]};
+
     always @(posedge gclk) begin
         if (push0) begin
             hit_entry_seq[hit_write] <= hit_in_seq;
             hit_entry_beat[hit_write] <= hit_in_start0[12:3];
             hit_entry_byte[hit_write] <= hit_in_start0[2:0];
-            hit_entry_region[hit_write] <= {2'b00, hit_in_offset0} - {12'd0, hit_in_start0[2:0]};
+            hit_entry_region[hit_write] <= region0;
         end
         if (push1) begin
             hit_entry_seq[write1] <= hit_in_seq;
             hit_entry_beat[write1] <= hit_in_start1[12:3];
             hit_entry_byte[write1] <= hit_in_start1[2:0];
-            hit_entry_region[write1] <= {2'b00, hit_in_offset1} - {12'd0, hit_in_start1[2:0]};
+            hit_entry_region[write1] <= region1;
+        end
+    end
+
+    // registered copy of the queue head
+    // The copy loads at the same edge as the array write, from the next stored entry or from the
+    // first pushed hit when the queue empties. A hit therefore reaches the head with no added latency.
+    wire [HIT_BITS-1:0] read_next = hit_read + 1'b1;
+    wire       head_from_input = hit_count <= {{HIT_BITS{1'b0}}, 1'b1};
+    wire       head_load = hit_pop || hit_empty;
+
+    always @(posedge gclk) begin
+        if (head_load) begin
+            if (head_from_input) begin
+                head_seq <= hit_in_seq;
+                head_beat <= push0 ? hit_in_start0[12:3] : hit_in_start1[12:3];
+                head_byte <= push0 ? hit_in_start0[2:0] : hit_in_start1[2:0];
+                head_region <= push0 ? region0 : region1;
+            end else begin
+                head_seq <= hit_entry_seq[read_next];
+                head_beat <= hit_entry_beat[read_next];
+                head_byte <= hit_entry_byte[read_next];
+                head_region <= hit_entry_region[read_next];
+            end
         end
     end
 

@@ -368,8 +368,12 @@ module zumaia_mf #(
     wire [7:0]  ins_row1;
     wire [30:0] ins_entry0;
     wire [30:0] ins_entry1;
-    wire [1:0]  ins_written_a;
-    wire [1:0]  ins_written_b;
+    wire [1:0]  flag_set_a;
+    wire [1:0]  flag_set_b;
+    wire [7:0]  flag_row0;
+    wire [7:0]  flag_row1;
+    wire [511:0] written_flags_a;
+    wire [511:0] written_flags_b;
     wire [1:0]  evt_inserts;
     wire [4:0]  evt_inserts_dropped;
 
@@ -394,8 +398,12 @@ module zumaia_mf #(
         .ins_row1            (ins_row1),
         .ins_entry0          (ins_entry0),
         .ins_entry1          (ins_entry1),
-        .ins_written_a       (ins_written_a),
-        .ins_written_b       (ins_written_b),
+        .written_flags_a     (written_flags_a),
+        .written_flags_b     (written_flags_b),
+        .flag_set_a          (flag_set_a),
+        .flag_set_b          (flag_set_b),
+        .flag_row0           (flag_row0),
+        .flag_row1           (flag_row1),
         .evt_inserts         (evt_inserts),
         .evt_inserts_dropped (evt_inserts_dropped)
     );
@@ -426,7 +434,10 @@ module zumaia_mf #(
         .ins_row1      (ins_row1),
         .ins_entry0    (ins_entry0),
         .ins_entry1    (ins_entry1),
-        .ins_written   (ins_written_a),
+        .flag_set      (flag_set_a),
+        .flag_row0     (flag_row0),
+        .flag_row1     (flag_row1),
+        .written_flags (written_flags_a),
         .lk_valid      (lk_valid_a),
         .lk_row0       (lk_row0),
         .lk_row1       (lk_row1),
@@ -449,7 +460,10 @@ module zumaia_mf #(
         .ins_row1      (ins_row1),
         .ins_entry0    (ins_entry0),
         .ins_entry1    (ins_entry1),
-        .ins_written   (ins_written_b),
+        .flag_set      (flag_set_b),
+        .flag_row0     (flag_row0),
+        .flag_row1     (flag_row1),
+        .written_flags (written_flags_b),
         .lk_valid      (lk_valid_b),
         .lk_row0       (lk_row0),
         .lk_row1       (lk_row1),
