@@ -260,6 +260,7 @@ module zumaia_mf_tb;
     bit  request_seen [0:4095];
     logic [47:0] expected_address [0:4095];
     bit  header_region [0:4095];
+    logic [47:0] header_address [0:4095];
 
     // apb side
     int  apb_setup_count = 0;
@@ -564,6 +565,7 @@ module zumaia_mf_tb;
         end
 
         header_region[seq] = data[61];
+        header_address[seq] = data[47:0];
         rec_after_reset = 1'b0;
         rec_seq = seq;
         rec_previous_end = 0;
@@ -697,6 +699,7 @@ module zumaia_mf_tb;
 
     function automatic void watch_requests();
         int slot;
+        int owner;
         if (main_in_reset)
             return;
 
@@ -714,14 +717,19 @@ module zumaia_mf_tb;
         if (!known_address(m_pf_addr))
             fail($sformatf("request %0d for address %012x, which no superblock since the main reset had", pf_ptr,
                            m_pf_addr));
+        // a request held at the port can be accepted after the next superblock has ended
         if (directed) begin
-            if (last_ended_seq < 0 || !expect_request[last_ended_seq] || request_seen[last_ended_seq])
+            owner = -1;
+            for (int x = 0; x <= last_ended_seq && owner < 0; x++)
+                if (expect_request[x] && !request_seen[x])
+                    owner = x;
+            if (owner < 0)
                 fail($sformatf("request for address %012x after superblock %0d, which should select no row", m_pf_addr,
                                last_ended_seq));
-            if (m_pf_addr != expected_address[last_ended_seq])
+            if (m_pf_addr != expected_address[owner])
                 fail($sformatf("superblock %0d requests %012x, expected %012x, the most recent identical one",
-                               last_ended_seq, m_pf_addr, expected_address[last_ended_seq]));
-            request_seen[last_ended_seq] = 1'b1;
+                               owner, m_pf_addr, expected_address[owner]));
+            request_seen[owner] = 1'b1;
         end
         if (m_pf_id != pf_id_expected)
             fail($sformatf("request %0d has id %0d, expected %0d", pf_ptr, m_pf_id, pf_id_expected));
@@ -1417,8 +1425,22 @@ module zumaia_mf_tb;
             fail($sformatf("short run took %0d frames, expected %0d", frames_since_reset, target));
     endtask
 
+    // a selection is made within 128 cycles of a superblock's last beat, so 140 cycles after the next superblock
+    // ends its request is pending behind the held one
+    task automatic hold_request(input int seq);
+        wait (last_ended_seq == seq);
+        pf_hold = 1'b1;
+        wait (last_ended_seq == seq + 1);
+        repeat (140) @(posedge clk);
+        if (!m_pf_valid)
+            fail($sformatf("no request raised for superblock %0d while the port was held", seq));
+        pf_hold = 1'b0;
+    endtask
+
     // more than 64 superblocks of 200 beats, some stored twice, so that the selector must pick rows in both store
-    // macros and break ties by age. superblock 90 repeats the region of 88, the previous user of its hash table.
+    // macros and break ties by age. superblocks 52 and 53 tie on the adjacent rows 47 and 48, one at each parity of
+    // age. the request of 60 is held at the port until 61 has made its own, and 62 must still use the region of
+    // 60. superblock 90 repeats the region of 88, the previous user of its hash table.
     task automatic directed_run();
         int source [0:92];
         int gap [0:92];
@@ -1437,6 +1459,11 @@ module zumaia_mf_tb;
         end
         source[30] = 20;
         source[45] = 44;
+        source[48] = 47;
+        source[52] = 47;
+        source[53] = 47;
+        source[60] = 12;
+        source[61] = 14;
         source[65] = 64;
         source[66] = 10;
         source[72] = 44;
@@ -1448,6 +1475,7 @@ module zumaia_mf_tb;
         source[86] = 40;
         source[88] = 50;
         source[90] = 42;
+        gap[62] = 1000;
         gap[87] = 600;
         gap[88] = 300;
         gap[90] = 900;
@@ -1486,6 +1514,9 @@ module zumaia_mf_tb;
         in_run = 1'b1;
         configure();
         enable();
+        fork
+            hold_request(60);
+        join_none
         finish_run();
 
         for (int x = 0; x <= 92; x++)
@@ -1493,6 +1524,9 @@ module zumaia_mf_tb;
                 fail($sformatf("no request after superblock %0d, a copy of a stored superblock", x));
         if (!header_region[88] || !header_region[90])
             fail("superblocks 88 and 90 did not both use their regions");
+        if (!header_region[62] || header_address[62] != expected_address[60])
+            fail($sformatf("superblock 62 used region %012x (flag %0d), expected %012x from the request held at the port",
+                           header_address[62], header_region[62], expected_address[60]));
         apb_read(COUNT + 12'(4 * 13), value, error);
         if (error || value != 32'h0)
             fail($sformatf("SHINGLE_MISMATCHES is %0d after a superblock that repeats the previous region of its table",
