@@ -1,0 +1,69 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+RUN ?= zumaia_mf
+THREADS ?= 4
+
+KIT = $(FLOW_HOME)/platforms/asap7
+PLATFORM_OUT = build/platform/asap7_m7
+TECH_LEF = $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef
+WORK = build/flow/$(RUN)
+RESULTS = $(WORK)/results/asap7/zumaia_mf/base
+
+# DFFHQx4 has no scan twin, and yosys would use it for every flop.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Synthesis maps to RVT alone. LVT and SLVT are left to timing repair, which keeps SLVT rare.
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+ORFS_SETTING = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+CHECK_ENV = RESULTS=$(RESULTS) MACRO_PLACE_HALO="$(call ORFS_SETTING,MACRO_PLACE_HALO)" \
+	CORE_UTILIZATION_TARGET=$(call ORFS_SETTING,CORE_UTILIZATION_TARGET) CORE_ASPECT=$(call ORFS_SETTING,CORE_ASPECT)
+
+.PHONY: platform synth floorplan place check-place check-grid check-stack clean test early
+
+platform: $(TECH_LEF)
+
+$(TECH_LEF): flow/derive_platform.py
+	$(PYTHON_EXE) flow/derive_platform.py $(KIT) $(PLATFORM_OUT)
+
+# synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(TECH_LEF) $(wildcard rtl/*.v) constraints/func.sdc flow/config.mk
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+# floorplan, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/outline.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+# placement and its checks
+place: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-place check-grid
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pins.tcl flow/release_channels.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+
+check-place:
+	$(CHECK_ENV) MIN_ROUTING_LAYER=$(call ORFS_SETTING,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call ORFS_SETTING,MAX_ROUTING_LAYER) $(OPENROAD) flow/check_floorplan.tcl
+
+check-grid:
+	$(CHECK_ENV) $(OPENROAD) flow/check_grid.tcl
+
+check-stack:
+	$(PYTHON_EXE) flow/check_stack.py $(GDS)
+
+clean:
+	rm -rf $(WORK)
+
+# function checks of the sign-off command
+test:
+	signoff run signoff/zumaia_mf.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/test
+
+# constraints and taps on the placed database
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/zumaia_mf.toml --early $(RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/early

@@ -1,0 +1,41 @@
+export DESIGN_NAME = zumaia_mf
+export PLATFORM = asap7
+export PLATFORM_DIR = $(abspath build/platform/asap7_m7)
+
+# macros
+MACROS = fakeram7_64x256 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export SDC_FILE = constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+# The kit's adder map builds ripple chains of half adders, which missed the clock by a third of
+# a period in the event counters. Without it, yosys maps adders to its carry-lookahead form.
+export ADDER_MAP_FILE =
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export CORE_UTILIZATION_TARGET = 0.56
+export CORE_ASPECT = 1.6
+export CORE_MARGIN_UM = 2.16
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export PRE_DETAIL_PLACE_TCL = flow/release_channels.tcl
+export PLACE_DENSITY = 0.64

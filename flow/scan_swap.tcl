@@ -1,0 +1,46 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 501 "scan swap: no scan_en net in the netlist"
+}
+
+# The asynchronous-reset flops of the reset synchronisers have no scan twin and stay as they are.
+# Each new scan flop takes its own output on its scan input until the chains are stitched, which
+# keeps the pin driven and holds the flop's value during a shift.
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+    if {[string match DFF* [$master getName]]} {
+      lappend kept [$inst getName]
+    }
+    continue
+  }
+  set twin [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$vt"]
+
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  [$scan_flop findITerm SI] connect [dict get $connections QN]
+  incr swapped
+}
+
+puts "scan swap: $swapped flops replaced by scan flops, [llength $kept] left as they are"
+foreach name $kept {
+  puts "scan swap: kept $name"
+}
