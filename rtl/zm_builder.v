@@ -69,14 +69,23 @@ module zm_builder (
     reg [15:0] second_onehot [0:1];
     reg [15:0] rest;
     reg [15:0] overflow;
-    reg [3:0] first_lane [0:1];
-    reg [3:0] second_lane [0:1];
+    reg [12:0] first_offset [0:1];
+    reg [12:0] second_offset [0:1];
     reg [25:0] first_hash [0:1];
     reg [25:0] second_hash [0:1];
     reg [4:0] overflow_count;
     reg [4*ENTRY_BITS-1:0] offer_entry_next;
     integer b;
     integer l;
+
+    // shingle start of each lane, so that the lane select needs no subtraction after it
+    wire [8:0] previous_beat = anchor_beat - 9'd1;
+    reg [12:0] lane_offset [0:15];
+
+    always @* begin
+        for (l = 0; l < 16; l = l + 1)
+            lane_offset[l] = (l >= 7) ? {anchor_beat, 4'(l - 7)} : {previous_beat, 4'(l + 9)};
+    end
 
     always @* begin
         overflow = 16'd0;
@@ -91,23 +100,23 @@ module zm_builder (
                 second_onehot[b][l] = rest[l] & ((rest & ((16'd1 << l) - 16'd1)) == 16'd0);
             overflow = overflow | (rest & ~second_onehot[b]);
 
-            first_lane[b] = 4'd0;
-            second_lane[b] = 4'd0;
+            first_offset[b] = 13'd0;
+            second_offset[b] = 13'd0;
             first_hash[b] = 26'd0;
             second_hash[b] = 26'd0;
             for (l = 0; l < 16; l = l + 1) begin
                 if (first_onehot[b][l]) begin
-                    first_lane[b] = first_lane[b] | l[3:0];
+                    first_offset[b] = first_offset[b] | lane_offset[l];
                     first_hash[b] = first_hash[b] | {anchor_hash[27*l+1 +: 8], anchor_hash[27*l+9 +: 18]};
                 end
                 if (second_onehot[b][l]) begin
-                    second_lane[b] = second_lane[b] | l[3:0];
+                    second_offset[b] = second_offset[b] | lane_offset[l];
                     second_hash[b] = second_hash[b] | {anchor_hash[27*l+1 +: 8], anchor_hash[27*l+9 +: 18]};
                 end
             end
 
-            offer_entry_next[ENTRY_BITS*(2*b) +: ENTRY_BITS] = {first_hash[b], {anchor_beat, first_lane[b]} - 13'd7};
-            offer_entry_next[ENTRY_BITS*(2*b+1) +: ENTRY_BITS] = {second_hash[b], {anchor_beat, second_lane[b]} - 13'd7};
+            offer_entry_next[ENTRY_BITS*(2*b) +: ENTRY_BITS] = {first_hash[b], first_offset[b]};
+            offer_entry_next[ENTRY_BITS*(2*b+1) +: ENTRY_BITS] = {second_hash[b], second_offset[b]};
         end
 
         overflow_count = 5'd0;
@@ -341,15 +350,29 @@ module zm_builder (
     assign insert_pending[1] = hash_pending[1] | (offer_valid & offer_table) | |queue_pending_b;
 
     // event counts
-    wire [1:0] bank0_dropped = {(bank_dropped[0] & bank_dropped[1]) | (bank_dropped[2] & (bank_dropped[0] | bank_dropped[1])),
-                                ^bank_dropped[2:0]};
-    wire [1:0] bank1_dropped = {(bank_dropped[3] & bank_dropped[4]) | (bank_dropped[5] & (bank_dropped[3] | bank_dropped[4])),
-                                ^bank_dropped[5:3]};
+    // the drop flags are counted a cycle late, which only delays the event
+    reg [5:0] late_dropped;
+    reg [4:0] late_offer_part;
+
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            late_dropped <= 6'd0;
+            late_offer_part <= 5'd0;
+        end else begin
+            late_dropped <= bank_dropped;
+            late_offer_part <= offer_valid ? offer_dropped : 5'd0;
+        end
+    end
+
+    wire [1:0] bank0_dropped = {(late_dropped[0] & late_dropped[1]) | (late_dropped[2] & (late_dropped[0] | late_dropped[1])),
+                                ^late_dropped[2:0]};
+    wire [1:0] bank1_dropped = {(late_dropped[3] & late_dropped[4]) | (late_dropped[5] & (late_dropped[3] | late_dropped[4])),
+                                ^late_dropped[5:3]};
     wire [2:0] bank_dropped_count = {1'b0, bank0_dropped} + {1'b0, bank1_dropped};
 
     // The sums for every possible queue drop count are formed from the offer stage registers
     // and the late count only selects one, to keep the adder off the queue decision path.
-    wire [4:0] offer_part = offer_valid ? offer_dropped : 5'd0;
+    wire [4:0] offer_part = late_offer_part;
     reg [4:0] dropped_total;
     always @* begin
         case (bank_dropped_count)
@@ -383,6 +406,8 @@ module zm_builder (
                         | |flag_sets
                         | |table_handover
                         | (evt_inserts != 2'd0)
+                        | (late_dropped != 6'd0)
+                        | (late_offer_part != 5'd0)
                         | (evt_inserts_dropped != 5'd0);
 
 endmodule

@@ -313,12 +313,15 @@ module zm_prefetch (
         end
     end
 
+    // The base follows the raised request without waiting for m_pf_ready, which arrives late.
+    // Until the request is accepted the table's region is not ready for the target, so the
+    // base is never read in that window.
     always @(posedge clk) begin
         for (p = 0; p < 2; p = p + 1) begin
-            if (accept && accept_table == p[0]) begin
+            if (accept && accept_table == p[0])
                 region_target[p] <= request_target;
+            if (m_pf_valid && accept_table == p[0])
                 region_base[p] <= m_pf_addr;
-            end
         end
     end
 
