@@ -203,22 +203,67 @@ Floorplan
 ---------
 
 The core is a rectangle of 1.6 to 1, with data flowing from west to east, sized for 56% utilisation of standard cells and
-macros over the core area. The outline is fixed from the synthesis at the chosen ``SKETCH_K`` and is given with its
-derivation in the physical design notes. The input registers, fingerprint and sketch unit take the west part of the core,
-with the sketch store stacked in the south-west corner and its pins facing east into the selector. The hash tables and
-region buffers form a band along the north edge, in pairs whose pin edges face a shared channel, with the region return
-pins above them and the prefetch request pins on the north edge above the west region. The probe sits under the hash
-tables, the builder and verify under the region buffers, the record output at the east end, and the APB registers and
-crossings near the south pins.
+macros over the core area. ``flow/outline.tcl`` sizes it from the synthesised netlist, counting the growth of every flip-flop
+to its scan twin, and snaps it to sites and rows. For the synthesis of run 05 that gives the figures below.
+
+.. list-table:: Outline (run 05)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after synthesis
+     - 10,974 um\ :sup:`2`
+   * - growth of the scan swap
+     - 885 um\ :sup:`2`
+   * - macros
+     - 11,539 um\ :sup:`2`
+   * - core
+     - 258.552 x 161.730 um (aspect 1.599, utilisation 55.96%)
+   * - die
+     - 262.872 x 166.050 um, with a core margin of 2.16 um
+
+The macros are placed by ``flow/macro_place.tcl``, which finds each one by its master and its instance path.
+
+.. list-table:: Macro placement (run 05, lower left corner in um)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Place
+   * - sketch store, rows 0 to 63 and 64 to 127
+     - MY (pins east)
+     - stacked in the south-west corner, (2.160, 2.160) and (2.160, 48.960)
+   * - hash table A, banks 0 and 1
+     - MY
+     - stacked at x = 112.272, y = 121.872 and 79.872
+   * - hash table B, banks 0 and 1
+     - R0
+     - stacked at x = 145.008
+   * - region buffer A, even and odd halves
+     - MY, R0
+     - x = 161.760 and 194.496, y = 79.872
+   * - region buffer B, even and odd halves
+     - MY, R0
+     - x = 211.248 and 243.984, y = 79.872
+
+Every pin of these macros is on its west edge, so each pair has its west macro mirrored and the two pin edges face a 16 um
+channel between them. The plan's band of eight macros in about 150 um holds only when the two 42 um banks of each table are
+stacked into one 84 um column: the band then has six columns in three facing pairs, each 16.72 + 16 + 16.72 um wide, which
+is 148.3 um from x = 112.3 um to the east edge of the core. The band is 84 um tall, so the south band below it is 77.7 um
+tall rather than the 56 um of the first estimate, because the core grew with the cell count. The region return pins lie on
+the north edge above the band, the prefetch pins on the north edge above the west region, the input pins on the west edge,
+the record pins on the east edge, and the APB, scan, clock and reset pins on the south edge.
 
 Power grid
 ----------
 
-M1 and M2 carry the standard cell rails. M5 straps run vertically over the core and the macros and pick up the macros' M4
-supply pins. M6 straps run horizontally and M7 straps vertically, each taking at most 20% of its layer's tracks, which
-leaves both layers for the wide buses between the macros and the logic. The M7 straps are the block's supply pins, and
-the chip's supply lands on them on a lattice 40 um apart on each rail, placed so that a landing row falls inside the macro
-band. The static drop must stay within 3% of the supply on each rail, counting each SRAM at its Liberty's power plus 2 mW.
+M1 and M2 carry the standard cell rails at the 0.54 um row pitch. M5 straps (0.12 um pairs every 5.4 um) run vertically over
+the core and the macros and pick up the macros' M4 supply pins. M6 straps (0.288 um pairs every 6.4 um) run horizontally and
+M7 straps (0.544 um pairs every 9.984 um) vertically, which leaves both layers for the wide buses between the macros and the
+logic. Four M7 pitches make the 39.9 um lattice on which the chip's supply lands on the M7 straps, which are the block's
+supply pins. The static drop must stay within 3% of the supply on each rail, counting each SRAM at its Liberty's power plus
+2 mW. The drop has not been computed yet.
+
 
 Timing
 ------

@@ -161,8 +161,16 @@ module zm_record_out (
 `ifndef SYNTHESIS
     wire [1:0] write_count = {write1, write0 && !write1};
 
+    // checks start once a reset has been seen, because the state is random before it
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (!(rec_valid && hold_valid && take_header))
                 else $error("header while a record is held");
             assert ({1'b0, fifo_count} + {4'd0, write_count} <= 6'd16)

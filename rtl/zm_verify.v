@@ -796,8 +796,16 @@ module zm_verify #(
     assign verify_idle = !busy;
 
 `ifndef SYNTHESIS
+    // checks start once a reset has been seen, because the state is random before it
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (!(frame_start && frame_dropped && beat_valid))
                 else $error("dropped frame start together with a beat");
             assert (hit_count - {{HIT_BITS{1'b0}}, hit_pop} + {{HIT_BITS{1'b0}}, push0} + {{HIT_BITS{1'b0}}, push1} <= HIT_DEPTH)

@@ -1,0 +1,74 @@
+Runs
+====
+
+Each run went through synthesis, floorplan and placement at 909 ps with the project's hooks. Slack is setup at SS from the
+placed database with placement parasitics and no timing repair (the flow repairs timing after the clock tree). Hold is at SS
+with ideal clocks. No run has reached global routing, so overflow and DRC columns are empty. Area is the placed standard cell
+and macro area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells (synthesis)
+     - Area (um\ :sup:`2`, utilisation)
+   * - 01
+     - 4362c96
+     - detailed placement
+     - -311
+     - -249
+     - 14.6
+     - not routed
+     - not routed
+     - 80,595
+     - 23,346 (57%)
+   * - 03
+     - uncommitted working copy with part of the timing fixes, without the kit's adder map
+     - detailed placement
+     - -192
+     - -145
+     - 14.6
+     - not routed
+     - not routed
+     - 81,237
+     - 23,443 (56%)
+   * - 04
+     - as 03, with the kit's adder map (1,278 full and half adder cells in the netlist)
+     - detailed placement
+     - -307
+     - -201
+     - 14.4
+     - not routed
+     - not routed
+     - 80,825
+     - 23,347 (56%)
+   * - 05
+     - 6ef4b34 (the RTL of 1d4882c)
+     - detailed placement
+     - -28.6
+     - -2.2
+     - 14.7
+     - not routed
+     - not routed
+     - 83,711
+     - 23,533 (56%)
+
+   * - 08
+     - 6ef4b34, final flow scripts
+     - detailed placement
+     - -47.4
+     - -2.0
+     - 14.7
+     - not routed
+     - not routed
+     - 82,899 placed
+     - 56.28% placed
+
+Records: ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes).

@@ -8,7 +8,8 @@ metal stack cut to M1 to M7, at 1.1 GHz, with ten SRAM macros.
 
 ![Placement, macros grey, cells coloured by unit](runs/placement.png)
 
-The picture is the placed database of the latest run (see `runs/`), drawn by `flow/placement_map.py`.
+The picture is the placed database of run 05, with macros in grey and standard cells coloured by unit, drawn by
+`flow/placement_map.tcl` and `flow/placement_map.py`.
 
 ## Status
 
@@ -18,21 +19,34 @@ off**. Figures below name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 1.1 GHz (909 ps) at SS | placed WNS SETUP_WNS, TNS SETUP_TNS | RUN_PLACE, before clock tree and repair |
+| Main clock | 1.1 GHz (909 ps) at SS | placed WNS -47.4 ps, TNS -2.0 ns, 83 endpoints | run 08, placement parasitics, before clock tree and timing repair |
 | Throughput | 8 bytes a cycle, at most 1,024 cycles a superblock | 965 cycles a superblock | bench `workload` |
 | Selector | request within 128 cycles | 83 cycles | bench `workload` |
 | Probe bound | result within 5 cycles of the beat | asserted in the RTL, no failure | all bench runs |
 | Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 80,595 cells at `SKETCH_K` = 6 | run 01 synthesis |
-| Outline | 1.6 : 1, 56% utilisation | OUTLINE_FIGURES | RUN_PLACE floorplan |
-| Pin edges, macro orientation | as planned | CHECK_PLACE | `make check-place` |
-| Grid share of M6 and M7 tracks | at most 20% each | GRID_FIGURES | `make check-grid` |
+| Outline | 1.6 : 1, 56% utilisation | core 258.552 x 161.730 um, aspect 1.599, 55.99% at the floorplan, 56.28% placed | CI run of 6ef4b34, `make check-place` |
+| Pin edges, macro orientation | as planned | 486 signal pins on their edges, 10 macros in R0 or MY, no cell in a halo | CI run of 6ef4b34, `make check-place` |
+| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 12.9% (M7) | CI run of 6ef4b34, `make check-grid` |
 | Layers | M1 to M7 only | not measured yet (no routing) | |
-| SLVT share | at most 25% of cells | SLVT_FIGURE | RUN_PLACE |
+| SLVT share | at most 25% of cells | 0.04% (LVT 5.6%) | run 08 placement |
 | Static IR drop | 3% per rail | not run | |
-| Coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| Mutants | signoff bars | passes, with survivors listed in `signoff/pending` notes | `signoff --only mutants` |
+| Coverage | 90% lines and branches | passes | CI run of 6ef4b34, `make test` |
+| Mutants | signoff bars | 27 of 30 and 19 of 20 caught | CI run of 6ef4b34, `make test` |
 
-What is open is listed in `signoff/pending`.
+What is open is listed in `signoff/pending`. The design is implemented flat as one level, so flat timing across a hierarchy
+does not arise.
+
+## Known weaknesses
+
+- Four mutants survive the bench. Three were judged equivalent by reading the RTL, not by proof: the builder's clock enable
+  on the table hand-over, the record output's hold flag in its write count, and the `running` term of the start condition.
+  The fourth inverts the sketch unit's gated clock, which only moves the request one cycle earlier, and the specification
+  bounds that latency without fixing it.
+- `bench_superblock_cycles` (965) divides by every frame, including the four-beat frame that each case starts with after
+  reset, so it is below 1,024 even though the input runs at one beat a cycle.
+- The fast corner's SRAM timing views were not confirmed in the flow's two-corner set-up.
+- The synthesised netlist is about 83,000 cells against the plan's 50,000, mainly in the 24 hash lanes, the verify and the
+  record FIFO, so the outline is 258.6 x 161.7 um rather than the plan's 224 x 140 um.
 
 ## Layout of the repository
 
