@@ -44,7 +44,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/outline.tcl flow/scan_sw
 place: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-place check-grid
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pins.tcl flow/release_channels.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pins.tcl flow/release_channels.tcl flow/connect_supplies.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
 check-place:

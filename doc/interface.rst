@@ -466,7 +466,9 @@ be held for at least 40 ns (four ``pclk`` periods, 44 ``clk`` periods) so that t
      - The registers return to their reset values, which clears the enable, so the main domain completes its superblock and
        stops. The main side of the counter handshake returns to idle.
    * - both
-     - Everything is cleared and the prefetch id counter starts at 0.
+     - Everything is cleared and the prefetch id counter starts at 0. The id counter is cleared only when the two resets
+       overlap by at least 20 ns. As after ``rst_n`` alone, the first input frame is dropped and gives one flagged header,
+       which includes the first frame after power-on.
 
 Order of competing requests
 ---------------------------

@@ -204,6 +204,21 @@ foreach bterm [$placed getBTerms] {
 }
 check [expr {$high_shapes == 0}] "$high_shapes supply or pin shapes above M7"
 
+# supplies
+# Every supply pin of every instance, macros and taps included, must sit on a supply net.
+set loose {}
+foreach inst [$placed getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check [expr {[llength $loose] == 0}] "[llength $loose] supply pins off their supply net [lrange $loose 0 4]"
+
 # scan
 set plain {}
 set scan 0

@@ -38,4 +38,5 @@ export PDN_TCL = flow/pdn.tcl
 # placement
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PRE_DETAIL_PLACE_TCL = flow/release_channels.tcl
+export POST_DETAIL_PLACE_TCL = flow/connect_supplies.tcl
 export PLACE_DENSITY = 0.64

@@ -1,0 +1,2 @@
+# repair buffers added during placement join the supplies here
+global_connect
