@@ -71,4 +71,15 @@ and macro area over the core.
      - 82,899 placed
      - 56.28% placed
 
-Records: ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes).
+   * - 09
+     - 7bcd524
+     - detailed placement
+     - -4.3
+     - -0.02
+     - 15.0
+     - not routed
+     - not routed
+     - 83,595
+     - 56.22% placed
+
+Records: ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).

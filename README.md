@@ -8,27 +8,27 @@ metal stack cut to M1 to M7, at 1.1 GHz, with ten SRAM macros.
 
 ![Placement, macros grey, cells coloured by unit](runs/placement.png)
 
-The picture is the placed database of run 05, with macros in grey and standard cells coloured by unit, drawn by
+The picture is the placed database of run 09, with macros in grey and standard cells coloured by unit, drawn by
 `flow/placement_map.tcl` and `flow/placement_map.py`.
 
 ## Status
 
-This is the trial netlist: every unit and every macro at full size, a passing testbench against the reference model, and
+This is the trial netlist, from commit 7bcd524: every unit and every macro at full size, a passing testbench against the reference model, and
 the flow through placement. Clock tree, routing, GDS and the full sign-off have not been run, so the design is **not signed
 off**. Figures below name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 1.1 GHz (909 ps) at SS | placed WNS -47.4 ps, TNS -2.0 ns, 83 endpoints | run 08, placement parasitics, before clock tree and timing repair |
+| Main clock | 1.1 GHz (909 ps) at SS | placed WNS -4.3 ps, TNS -19.6 ps, 11 endpoints | run 09, placement parasitics, before clock tree and timing repair |
 | Throughput | 8 bytes a cycle, at most 1,024 cycles a superblock | 965 cycles a superblock | bench `workload` |
 | Selector | request within 128 cycles | 83 cycles | bench `workload` |
 | Probe bound | result within 5 cycles of the beat | asserted in the RTL, no failure | all bench runs |
-| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 80,595 cells at `SKETCH_K` = 6 | run 01 synthesis |
-| Outline | 1.6 : 1, 56% utilisation | core 258.552 x 161.730 um, aspect 1.599, 55.99% at the floorplan, 56.28% placed | CI run of 6ef4b34, `make check-place` |
-| Pin edges, macro orientation | as planned | 486 signal pins on their edges, 10 macros in R0 or MY, no cell in a halo | CI run of 6ef4b34, `make check-place` |
-| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 12.9% (M7) | CI run of 6ef4b34, `make check-grid` |
+| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 83,595 cells at `SKETCH_K` = 6 (80,595 at the first synthesis) | run 09 synthesis |
+| Outline | 1.6 : 1, 56% utilisation | core 258.606 x 161.730 um, aspect 1.599, 55.99% at the floorplan, 56.22% placed | run 09, `make check-place` |
+| Pin edges, macro orientation | as planned | 486 signal pins on their edges, 10 macros in R0 or MY, no cell in a halo | run 09, `make check-place` |
+| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | run 09, `make check-grid` |
 | Layers | M1 to M7 only | not measured yet (no routing) | |
-| SLVT share | at most 25% of cells | 0.04% (LVT 5.6%) | run 08 placement |
+| SLVT share | at most 25% of cells | 4 of 87,318 instances (LVT 5.0%) | run 09 placement |
 | Static IR drop | 3% per rail | not run | |
 | Coverage | 90% lines and branches | passes | CI run of 6ef4b34, `make test` |
 | Mutants | signoff bars | 27 of 30 and 19 of 20 caught | CI run of 6ef4b34, `make test` |
