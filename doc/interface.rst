@@ -251,6 +251,10 @@ into a written row reads the row and writes it back the next cycle, as ``{way1, 
 tag and as ``{way0, entry}`` otherwise. Anchors that find the queue full, and any beyond the first two of a beat, are
 dropped and counted in ``INSERTS_DROPPED``.
 
+For random region data at the default mask, with one region beat a cycle, a region has about 1,025 anchors. About 316 are
+dropped, 709 are inserted, and 595 entries remain in the table, which is 58% of the anchors and of the 1,024 entries
+(``python3 model/zumaia_model.py --occupancy``, 16 random regions).
+
 Probes, verify and records
 --------------------------
 
