@@ -32,7 +32,7 @@ $(TECH_LEF): flow/derive_platform.py
 # synthesis
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(TECH_LEF) $(wildcard rtl/*.v) constraints/func.sdc flow/config.mk
+$(RESULTS)/1_synth.odb: $(TECH_LEF) $(wildcard rtl/*.v) constraints/func.sdc flow/config.mk flow/synth_memories.tcl
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 # floorplan, macros, taps and power grid

@@ -19,6 +19,7 @@ export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
 export SDC_FILE = constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = flow/synth_memories.tcl
 # The kit's adder map builds ripple chains of half adders, which missed the clock by a third of
 # a period in the event counters. Without it, yosys maps adders to its carry-lookahead form.
 export ADDER_MAP_FILE =
@@ -54,9 +55,17 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 
-# repair margins, in ps
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 15
+# repair margins, in ps. Run 10 met setup at SS by 8 ps with a margin of 5, but hold at FF by
+# only 2.8 ps with a margin of 15: sign-off's extracted fast corner reads about 12 ps of hold
+# less than the flow's last repair.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
+
+# design-rule repair margins, in percent. Run 10 left 46 pins over the 320 ps slew limit at SS
+# (worst 349 ps), all within 10% of it: slew rises from the global route's estimate to the
+# extracted wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # finishing; the SRAM views have no layout and stay black boxes in the GDS
 export GDS_ALLOW_EMPTY = fakeram.*

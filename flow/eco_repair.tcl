@@ -33,10 +33,32 @@ source $platform/fastroute.tcl
 global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-detailed_placement
 
-# Nets of every new, resized or moved cell lose their wires, and so do those of the cells beside
-# them: the router stops (DRT-1231) on a neighbour's pin whose access the change has taken.
+# Only new and resized cells may move: the cells that were already placed are locked while the
+# placer legalises, so that no routed cell moves under its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 proc add_nets {nets inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -46,6 +68,8 @@ proc add_nets {nets inst} {
   }
   return $nets
 }
+# Nets of every new, resized or moved cell lose their wires, and so do those of the cells beside
+# them: the router stops (DRT-1231) on a neighbour's pin whose access the change has taken.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,16 +108,45 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $nets
 utl::info FLW 531 "eco repair: [dict size $nets] nets routed again"
 
 global_route -end_incremental
-detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(OUT_DRC)
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not
+# touched. That cell's nets and its neighbours' lose their wires too, and the router runs again.
+# With nothing changed and nothing marked, the routed database stands as it was.
+set attempts [expr {[dict size $nets] > 0 ? 4 : 0}]
+for {set attempt 1} {$attempts > 0} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(OUT_DRC)} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    utl::error FLW 534 "eco repair: detailed routing failed in attempt $attempt: $message"
+  }
+  regexp {^(.*)/[^/]+$} $pin -> inst_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 535 "eco repair: cell $inst_name of pin $pin is not in the database"
+  }
+  set box [$inst getBBox]
+  set extra [dict create]
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach
+        && [$near yMax] >= [$box yMin] - $reach && [$near yMin] <= [$box yMax] + $reach} {
+      set extra [add_nets $extra $other]
+    }
+  }
+  destroy_wires $extra
+  utl::info FLW 536 "eco repair: attempt $attempt stopped on $pin; [dict size $extra] nets around it routed again"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(OUT)

@@ -67,10 +67,14 @@ foreach {west east} [list $buffer(b,even) $buffer(b,odd) $buffer(a,even) $buffer
   lappend placements $west MY $west_x [expr {$band_top - $buffer_height}]
   set right $west_x
 }
+# Stacked SRAMs stand this far apart. Abutting, a wire on a pin at the edge of one came within
+# spacing of the other's obstruction (run 10: three metal spacing markers, at the table banks
+# and at the sketch store).
+set stack_gap 2.16
 set east_x [snap_down [expr {$right - $table_width}]]
 set west_x [snap_down [expr {$east_x - $channel - $table_width}]]
 foreach index {0 1} {
-  set y [expr {$band_top - ($index + 1) * $table_height}]
+  set y [expr {$band_top - ($index + 1) * $table_height - $index * $stack_gap}]
   lappend placements $table_bank(b,$index) R0 $east_x $y
   lappend placements $table_bank(a,$index) MY $west_x $y
 }
@@ -82,7 +86,7 @@ set band_bottom [expr {$band_top - $buffer_height}]
 set store_x [snap_up $core_left]
 set store_y [snap_up $core_bottom]
 lappend placements $store_low MY $store_x $store_y
-lappend placements $store_high MY $store_x [expr {$store_y + $store_height}]
+lappend placements $store_high MY $store_x [expr {$store_y + $store_height + $stack_gap}]
 set store_right [expr {$store_x + double([[$store_low getMaster] getWidth]) / $dbu}]
 
 if {$band_left - $store_right < 20.0} {
