@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_ENV = RESULTS=$(RESULTS) MACRO_PLACE_HALO="$(call ORFS_SETTING,MACRO_PLACE_HALO)" \
 	CORE_UTILIZATION_TARGET=$(call ORFS_SETTING,CORE_UTILIZATION_TARGET) CORE_ASPECT=$(call ORFS_SETTING,CORE_ASPECT)
 
-.PHONY: platform synth floorplan place cts route gds check-place check-grid check-stack check-targets check-clocks check-reset check-scan clean test early eco signoff picture
+.PHONY: platform synth floorplan place cts route gds check-place check-grid check-stack check-targets check-clocks check-reset check-scan check-lattice clean test early eco signoff picture
 
 platform: $(TECH_LEF)
 
@@ -94,6 +94,12 @@ check-reset:
 
 check-scan:
 	python3 tests/sim/scan_shift.py $(RESULTS)/$(or $(STAGE),6_final).odb --build build/sim/$(RUN)
+
+# the landing points in the sign-off configuration against those of the run's floorplan
+check-lattice:
+	mkdir -p build/lattice
+	ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/landing_lattice.tcl | grep '^sources\.' > build/lattice/$(RUN).txt
+	grep '^sources\.' signoff/zumaia_mf.toml | diff - build/lattice/$(RUN).txt
 
 check-stack:
 	$(PYTHON_EXE) flow/check_stack.py $(GDS)

@@ -24,9 +24,12 @@ make_check() {
     make --no-print-directory "$@" RUN="$run" THREADS="$threads"
 }
 
-# the sign-off command, every check
+# the landing points of the sign-off configuration, against this run's floorplan
+step lattice make_check check-lattice
+
+# the sign-off command, every check, with its figures recorded in runs/signoff.csv
 signoff_run() {
-    signoff run signoff/zumaia_mf.toml -D run="$run" -j "$threads" --out "build/signoff/$run" | tee "build/signoff/$run.log"
+    signoff run signoff/zumaia_mf.toml -D run="$run" -j "$threads" --record --out "build/signoff/$run" | tee "build/signoff/$run.log"
     grep -q "^SIGNOFF PASS" "build/signoff/$run.log"
 }
 step signoff signoff_run

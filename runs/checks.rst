@@ -41,6 +41,9 @@ Each check that the project writes was run once on a damaged input and failed as
    * - ``tests/sim/scan_shift.py``
      - the placed database of run 09 (scan outputs tied low), and a stitched copy with one flop of chain 3 moved to pclk
      - FAIL on the tied ports and the 12,149 unchained flops, and on the clock change in chain 3
+   * - ``make check-lattice``
+     - the floorplan of run 10, whose core is 0.648 um narrower than run 11's, against the landing points written from run 11
+     - ``diff`` shows both rails' points 0.324 um apart, ``Error 1``
    * - either odb check
      - a missing database
      - fails

@@ -14,10 +14,11 @@ odb = "build/flow/$run/results/asap7/zumaia_mf/base/$stage.odb"
 gds = "build/flow/$run/results/asap7/zumaia_mf/base/6_final.gds"
 
 # The chip's supply lands on the M7 straps on a 39.9 um lattice for each rail.
-# The points below are written by flow/landing_lattice.tcl from the floorplan.
+# The points below are written by flow/landing_lattice.tcl from the floorplan of run 11;
+# make check-lattice compares them with a run's floorplan.
 [power]
-sources.VDD = [["M7", 6.971, 23.121], ["M7", 6.971, 63.057], ["M7", 6.971, 102.993], ["M7", 6.971, 142.929], ["M7", 46.907, 23.121], ["M7", 46.907, 63.057], ["M7", 46.907, 102.993], ["M7", 46.907, 142.929], ["M7", 86.843, 23.121], ["M7", 86.843, 63.057], ["M7", 86.843, 102.993], ["M7", 86.843, 142.929], ["M7", 126.779, 23.121], ["M7", 126.779, 63.057], ["M7", 126.779, 102.993], ["M7", 126.779, 142.929], ["M7", 166.715, 23.121], ["M7", 166.715, 63.057], ["M7", 166.715, 102.993], ["M7", 166.715, 142.929], ["M7", 206.651, 23.121], ["M7", 206.651, 63.057], ["M7", 206.651, 102.993], ["M7", 206.651, 142.929], ["M7", 246.587, 23.121], ["M7", 246.587, 63.057], ["M7", 246.587, 102.993], ["M7", 246.587, 142.929]]
-sources.VSS = [["M7", 26.323, 23.121], ["M7", 26.323, 63.057], ["M7", 26.323, 102.993], ["M7", 26.323, 142.929], ["M7", 66.259, 23.121], ["M7", 66.259, 63.057], ["M7", 66.259, 102.993], ["M7", 66.259, 142.929], ["M7", 106.195, 23.121], ["M7", 106.195, 63.057], ["M7", 106.195, 102.993], ["M7", 106.195, 142.929], ["M7", 146.131, 23.121], ["M7", 146.131, 63.057], ["M7", 146.131, 102.993], ["M7", 146.131, 142.929], ["M7", 186.067, 23.121], ["M7", 186.067, 63.057], ["M7", 186.067, 102.993], ["M7", 186.067, 142.929], ["M7", 226.003, 23.121], ["M7", 226.003, 63.057], ["M7", 226.003, 102.993], ["M7", 226.003, 142.929]]
+sources.VDD = [["M7", 7.295, 23.256], ["M7", 7.295, 63.192], ["M7", 7.295, 103.128], ["M7", 7.295, 143.064], ["M7", 47.231, 23.256], ["M7", 47.231, 63.192], ["M7", 47.231, 103.128], ["M7", 47.231, 143.064], ["M7", 87.167, 23.256], ["M7", 87.167, 63.192], ["M7", 87.167, 103.128], ["M7", 87.167, 143.064], ["M7", 127.103, 23.256], ["M7", 127.103, 63.192], ["M7", 127.103, 103.128], ["M7", 127.103, 143.064], ["M7", 167.039, 23.256], ["M7", 167.039, 63.192], ["M7", 167.039, 103.128], ["M7", 167.039, 143.064], ["M7", 206.975, 23.256], ["M7", 206.975, 63.192], ["M7", 206.975, 103.128], ["M7", 206.975, 143.064], ["M7", 246.911, 23.256], ["M7", 246.911, 63.192], ["M7", 246.911, 103.128], ["M7", 246.911, 143.064]]
+sources.VSS = [["M7", 26.647, 23.256], ["M7", 26.647, 63.192], ["M7", 26.647, 103.128], ["M7", 26.647, 143.064], ["M7", 66.583, 23.256], ["M7", 66.583, 63.192], ["M7", 66.583, 103.128], ["M7", 66.583, 143.064], ["M7", 106.519, 23.256], ["M7", 106.519, 63.192], ["M7", 106.519, 103.128], ["M7", 106.519, 143.064], ["M7", 146.455, 23.256], ["M7", 146.455, 63.192], ["M7", 146.455, 103.128], ["M7", 146.455, 143.064], ["M7", 186.391, 23.256], ["M7", 186.391, 63.192], ["M7", 186.391, 103.128], ["M7", 186.391, 143.064], ["M7", 226.327, 23.256], ["M7", 226.327, 63.192], ["M7", 226.327, 103.128], ["M7", 226.327, 143.064]]
 
 [[mode]]
 name = "func"

@@ -83,6 +83,7 @@ These scripts cover what the sign-off command does not judge. Each was seen to f
 |---|---|---|
 | utilisation at the floorplan, aspect ratio, pin edges, macro orientation and halos, routing layers, supply pins, scan flops and chains | `flow/check_floorplan.tcl` | `make check-place` |
 | grid share of the M6 and M7 tracks, at most 20% each | `flow/check_grid.tcl` | `make check-grid` |
+| the sign-off landing points on the M7 straps of the run's floorplan | `flow/landing_lattice.tcl` | `make check-lattice` |
 | no shape on M8, M9 or the vias above M7 in the GDS | `flow/check_stack.py` | `make check-stack GDS=...` |
 | SLVT share of cells, at most 25% | `flow/check_targets.tcl` | `make check-targets` |
 | clock insertion delay, skew and clock-pin slew at the registers, port registers and SRAM clock pins, at SS, TT and FF | `flow/clock_report.tcl` | `make check-clocks` |
