@@ -220,12 +220,23 @@ After the tree the constraints are read again, so that the port budgets count fr
 repaired at SS and FF with ``scan_en`` free and ``test_mode`` low. ``flow/clock_report.tcl`` reports the insertion delay,
 skew and clock-pin slew at the registers, the port registers and the SRAM clock pins, one corner a session.
 
+Synthesis
+---------
+
+Yosys reads the RTL with its SystemVerilog front end and maps it to RVT cells alone, leaving LVT and SLVT to timing repair.
+The kit's adder map is not used, so adders take Yosys's carry-lookahead form. Register arrays are mapped to flip-flops word
+by word before synthesis (``flow/synth_memories.tcl``), so that every flip-flop keeps its array element's name, such as
+``u_probe.wait_valid[1][0]``. Left to the synthesis script, the memory passes first join an array's words into one
+register and the flip-flops are then named by a flattened index, which the sign-off comparison with the RTL could not pair
+(run 10). With the word-by-word mapping the synthesised area is 0.6% larger (run 11).
+
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit e6707cc, the last change to ``rtl/``, from which runs 09 and 10 were built. A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, and the outline (core 258.606 x 161.730 um) is fixed
-with it.
+The RTL is frozen as it stands since commit e6707cc, the last change to ``rtl/``, from which runs 09 to 11 were built. A
+later change to ``rtl/`` needs a reason from a report, a review or a failing test. The outline follows the synthesised area
+(see Floorplan); the word-by-word mapping of the register arrays widened the core from 258.606 x 161.730 um (run 10) to
+259.254 x 162.000 um (run 11).
 
 Floorplan
 ---------
@@ -252,7 +263,7 @@ to its scan twin, and snaps it to sites and rows. For the synthesis of run 05 th
 
 The macros are placed by ``flow/macro_place.tcl``, which finds each one by its master and its instance path.
 
-.. list-table:: Macro placement (run 05, lower left corner in um)
+.. list-table:: Macro placement (run 11, lower left corner in um)
    :header-rows: 1
 
    * - Macros
@@ -260,24 +271,26 @@ The macros are placed by ``flow/macro_place.tcl``, which finds each one by its m
      - Place
    * - sketch store, rows 0 to 63 and 64 to 127
      - MY (pins east)
-     - stacked in the south-west corner, (2.160, 2.160) and (2.160, 48.960)
+     - stacked in the south-west corner, (2.160, 2.160) and (2.160, 51.120)
    * - hash table A, banks 0 and 1
      - MY
-     - stacked at x = 112.272, y = 121.872 and 79.872
+     - stacked at x = 112.944, y = 122.160 and 78.000
    * - hash table B, banks 0 and 1
      - R0
-     - stacked at x = 145.008
+     - stacked at x = 145.680
    * - region buffer A, even and odd halves
      - MY, R0
-     - x = 161.760 and 194.496, y = 79.872
+     - x = 162.432 and 195.168, y = 80.160
    * - region buffer B, even and odd halves
      - MY, R0
-     - x = 211.248 and 243.984, y = 79.872
+     - x = 211.920 and 244.656, y = 80.160
 
 Every pin of these macros is on its west edge, so each pair has its west macro mirrored and the two pin edges face a 16 um
 channel between them. The plan's band of eight macros in about 150 um holds only when the two 42 um banks of each table are
-stacked into one 84 um column: the band then has six columns in three facing pairs, each 16.72 + 16 + 16.72 um wide, which
-is 148.3 um from x = 112.3 um to the east edge of the core. The band is 84 um tall, so the south band below it is 77.7 um
+stacked into one column: the band then has six columns in three facing pairs, each 16.72 + 16 + 16.72 um wide, which
+is 148.3 um from x = 112.9 um to the east edge of the core. The two macros of a stacked column stand 2.16 um apart:
+abutting, as in run 10, a wire on a pin at the edge of one came within spacing of the other's obstruction. The band is
+84 um tall (the table column reaches 2.16 um below it), so the south band below it is 77.7 um
 tall rather than the 56 um of the first estimate, because the core grew with the cell count. The region return pins lie on
 the north edge above the band, the prefetch pins on the north edge above the west region, the input pins on the west edge,
 the record pins on the east edge, and the APB, scan, clock and reset pins on the south edge.

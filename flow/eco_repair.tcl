@@ -1,5 +1,8 @@
-# Slew and capacitance repair on the routed database. Only new, resized and moved cells change,
-# and only their nets are routed again, with the nets that the router's checker marked.
+# Slew and capacitance repair on the routed database. Only new and resized cells change, and
+# only their nets and their neighbours' are routed again, with the nets that the router's
+# checker marked. With nothing to repair, the database passes unchanged: the marked nets alone
+# are not routed again, since on run 10 routing again in this session left more markers than it
+# cleared.
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
@@ -25,7 +28,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-remove_fillers
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 set ::env(MAX_ROUTING_LAYER) M7
@@ -33,6 +35,21 @@ source $platform/fastroute.tcl
 global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# With no cell added or resized, the routed database is written as it was read.
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    incr repaired
+  }
+}
+if {$repaired == 0} {
+  utl::info FLW 539 "eco repair: nothing to repair; the routed database is written unchanged"
+  write_db $::env(OUT)
+  exit
+}
+remove_fillers
 
 # Only new and resized cells may move: the cells that were already placed are locked while the
 # placer legalises, so that no routed cell moves under its wires.
@@ -94,6 +111,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 533 "eco repair: [llength $changed] cells changed"
 
+proc count_markers {path} {
+  set count 0
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
+}
+set markers_before [count_markers $::env(DRC_REPORT)]
+
 set report [open $::env(DRC_REPORT)]
 while {[gets $report line] >= 0} {
   foreach word [split [string trim $line]] {
@@ -115,9 +145,8 @@ global_route -end_incremental
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not
 # touched. That cell's nets and its neighbours' lose their wires too, and the router runs again.
-# With nothing changed and nothing marked, the routed database stands as it was.
-set attempts [expr {[dict size $nets] > 0 ? 4 : 0}]
-for {set attempt 1} {$attempts > 0} {incr attempt} {
+set attempts 4
+for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(OUT_DRC)} message]
   set text [utl::teeStringEnd]
@@ -146,6 +175,12 @@ for {set attempt 1} {$attempts > 0} {incr attempt} {
   }
   destroy_wires $extra
   utl::info FLW 536 "eco repair: attempt $attempt stopped on $pin; [dict size $extra] nets around it routed again"
+}
+# A routed database with more markers than the one it started from is not written.
+set markers_after [count_markers $::env(OUT_DRC)]
+utl::info FLW 537 "eco repair: $markers_before router markers before, $markers_after after"
+if {$markers_after > $markers_before} {
+  utl::error FLW 538 "eco repair: routing left $markers_after markers, more than the $markers_before it started from"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -200,3 +200,14 @@ the old wires are not the cause. A third attempt kept a free site on each side o
 and stopped on the same pin after the same passes (311 markers left), so the new buffers are not the cause either. The
 cause has not been found. The padding was not kept, and the ECO gives no database yet: the sign-off figures stay those of
 run 10 before it.
+
+A fourth attempt, with the script of commit ee1ba57, locked every cell that was already placed while the new buffers were
+legalised, so only the 8 buffers changed (1,132 nets routed again). It stopped on the same pin after the same two passes
+(320 markers), so moved cells are not the cause either. The script then destroyed the wires of the 130 nets on the cells
+within 2 um of that flop and ran the router again in the same session. That pass got past the pin, but the markers fell
+from 3,206 to 263 by the sixth iteration and stayed there to the twentieth, spread over the whole core (82 metal spacing,
+107 end-of-line keep-out, 39 corner spacing and 15 shorts, most on M2). The flow's final report then showed no slew
+violation at SS (slack +17.6 ps against the 320 ps limit), but a database with 263 markers is worse than run 10's, so it
+was not signed off. The flop sits at (172.42, 77.22) um, 2.4 um below region buffer A's even macro; why the router finds
+no access point to its D pin only when the design is already routed is not known.
+
