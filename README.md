@@ -6,73 +6,76 @@ that followed that one by two superblocks in the stored stream. While the superb
 the prefetched region finds byte-exact matches, which leave the block as records. The block is flat RTL for ASAP7 with the
 metal stack cut to M1 to M7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of run 10](runs/layout.png)
+![Routed layout of run 11](runs/layout.png)
 
-The picture is the GDS of run 10, drawn by `make picture` (`flow/layout_picture.py`).
+The picture is the GDS of run 11, drawn by `make picture` (`flow/layout_picture.py`).
 
 ## Status
 
-Run 10 took the trial netlist through scan stitching, the clock tree, routing and GDS on the seven-layer platform, and
-`signoff run` ran every check in both modes. Three checks fail (routing, electrical and rtl, below and in
-`signoff/pending`), so the design is **not signed off**. Every other check passes, among them setup and hold at SS, TT and
-FF with extracted parasitics, equivalence with the synthesised netlist, gate-level simulation, crossings, clocks, IR drop,
-DRC and LVS. `make signoff` runs the whole level from a clean checkout; it has not yet been run from one, and run 10 was
-built by the same flow stages from the floorplan of run 09, whose inputs had not changed. Figures name the run that made
-them.
+Run 11 is the first run of `make signoff` from a clean checkout. It built the level from synthesis to the GDS on the
+seven-layer platform, and `signoff run` on that routed design passed every check but one: SIGNOFF OPEN, with
+`electrical` (slew on 6 pins at SS and 35 at FF, all within 34 ps of the 320 ps limit) on the pending list. The design is
+therefore **not signed off**. Setup and hold at SS, TT and FF with extracted parasitics, the comparison with the RTL,
+equivalence, gate-level simulation, crossings, clocks, IR drop, routing, DRC and LVS pass, as do all of the project's own
+checks. `make signoff` itself does not finish: its ECO stage, which would repair that slew, stops in detailed routing
+(below), so the sign-off run was started by hand on the database before the ECO. Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +8.0 ps, hold +2.8 ps, shift mode setup +1,015 ps | run 10, `signoff` slack |
+| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +18.3 ps, hold +5.1 ps, shift mode setup +4,854 ps | run 11, `signoff` slack |
 | Throughput | 8 bytes a cycle, at most 1,024 cycles a superblock | 965 cycles a superblock | bench `workload` |
 | Selector | request within 128 cycles | 83 cycles | bench `workload` |
 | Probe bound | result within 5 cycles of the beat | asserted in the RTL, no failure | all bench runs |
-| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 83,585 cells at `SKETCH_K` = 6 after synthesis, 88,465 placed | run 10 |
-| Outline | 1.6 : 1, 56% utilisation | core 258.606 x 161.730 um, aspect 1.599, 55.99% at the floorplan, 57.8% routed | run 10, `make check-place`, `signoff` placement |
-| Pin edges, macro orientation | as planned | 486 signal pins on their edges, 10 macros in R0 or MY | run 10, `make check-place` |
-| Scan | 16 chains, 15 on `clk` and one on `pclk` | 15 x 792 and 1 x 269 flops, pattern through every chain of the final netlist | run 10, `make check-scan` |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run 10, `make check-stack` |
-| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | run 10, `make check-grid` |
-| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.24% (15.7 mV), fed at the M7 landing lattice | run 10, `signoff` ir |
-| SLVT share | at most 25% of cells | 0.66% (LVT 4.97%) | run 10, `make check-targets` |
-| Clock tree | no number in the specification | 441 ps latency at SS, 98 ps skew, port registers within 27 ps of their mean | run 10, `signoff` clocks, `make check-clocks` |
-| Power | no number in the specification | 60.1 mW on the workload at TT (macros 25.1 mW, clock 7.0 mW) | run 10, `signoff` power |
-| Coverage | 90% lines and branches | 99.83% lines, 99.47% branches | run 10, `signoff` coverage |
-| Mutants | signoff bars | 27 of 30 and 19 of 20 caught | run 10, `signoff` mutants |
+| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 84,792 cells at `SKETCH_K` = 6 after synthesis, 94,584 routed | run 11 |
+| Outline | 1.6 : 1, 56% utilisation | core 259.254 x 162.000 um, aspect 1.600, 56.05% at the floorplan | run 11, `make check-place` |
+| Pin edges, macro orientation | as planned | signal pins on their edges, 10 macros in R0 or MY | run 11, `make check-place` |
+| Scan | 16 chains, 15 on `clk` and one on `pclk` | 15 chains of 791 or 792 flops and 1 of 269, pattern through every chain of the final netlist | run 11, `make check-scan` |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run 11, `make check-stack` |
+| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | run 11, `make check-grid` |
+| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.24% (15.7 mV), fed at the M7 landing lattice | run 11, `signoff` ir |
+| SLVT share | at most 25% of cells | 0.85% (LVT 4.91%) | run 11, `make check-targets` |
+| Clock tree | no number in the specification | 415 ps latency at SS, 75.6 ps skew, port skew 39.2 ps | run 11, `signoff` clocks, `make check-clocks` |
+| Power | no number in the specification | 60.4 mW on the workload at TT (macros 25.1 mW, clock 7.0 mW) | run 11, `signoff` power |
+| Coverage | 90% lines and branches | 99.83% lines, 99.47% branches | run 11, `signoff` coverage |
+| Mutants | signoff bars | 27 of 30 and 19 of 20 caught | run 11, `signoff` mutants |
 
 What is open is listed in `signoff/pending`, each row with its figure. The design is implemented flat as one level, so
 flat timing across a hierarchy does not arise and no script of the project's covers it.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit e6707cc, the last change to `rtl/`, from which runs 09 and 10 were built. A
-later change to `rtl/` needs a reason from a report, a review or a failing test. The outline (core 258.606 x 161.730 um)
-is fixed with it.
+The RTL is frozen as it stands since commit e6707cc, the last change to `rtl/`, from which runs 09 to 11 were built. A
+later change to `rtl/` needs a reason from a report, a review or a failing test. The outline follows the synthesised area:
+synthesis that keeps the register arrays' names (run 11) widened the core from 258.606 x 161.730 um to
+259.254 x 162.000 um.
 
 ## Known weaknesses
 
-- The router leaves 4 metal spacing markers, three where stacked SRAMs abut with no gap. A gap between the macros of each
-  column needs a new floorplan and has not been tried.
-- 46 pins exceed the 320 ps slew limit at SS (62 at FF), on high-fanout nets that repair after global routing left.
-  `make eco` (`flow/eco_repair.tcl`) repairs slew on the routed database and routes the changed nets and the router's
-  marked nets again. Three attempts on run 10 stopped on the same flop pin with no access point (DRT-1231), with
-  that net and its neighbours' routed again and with padding around the new buffers. The cause is not found, so the
-  stage does not yet give a database and `make signoff` stops there.
-- The `rtl` comparison fails because synthesis renames the registers of unpacked arrays, so the proof pairs them wrongly.
-  `equiv` (final netlist against the synthesised one) and `gatesim` pass, but the netlist is not yet proved against the
-  RTL.
+- 6 pins exceed the 320 ps slew limit at SS (35 at FF, worst 353.3 ps), first at `u_table_b/_6048_/A`, after repair in
+  the flow with a 20% margin (run 11). `make eco` (`flow/eco_repair.tcl`) repairs slew on the routed database, locks the
+  cells already placed, and routes the changed nets and their neighbours' again. Its detailed routing stops on pins with
+  no access point (DRT-1231) on flops that it did not touch: on run 10 always on the same D pin, on run 11 on a
+  different scan-enable pin in each attempt. Rerouting around the pin got past it on run 10 but left 263 markers, so the
+  ECO now refuses a database with more markers than its input. The cause is not found, the ECO gives no database, and
+  `make signoff` stops there; run 11's sign-off was run by hand on the database before the ECO.
+- `make signoff` from a clean checkout reached the ECO once (run 11); the clone was fast-forwarded during the run with
+  commits that changed no stage's input (`runs/run11.rst`).
+- The hold slack at FF (+5.1 ps, scan input to a scan flop) and the setup slack at SS (+18.3 ps) leave little room.
+- The `rtl` comparison passes with 539 of 38,201 compare points resting on 20,000 random cycles rather than a proof.
 - Four mutants survive the bench. Three were judged equivalent by reading the RTL, not by proof: the builder's clock enable
   on the table hand-over, the record output's hold flag in its write count, and the `running` term of the start condition.
   The fourth inverts a clock gate's clock, which only moves the request one cycle earlier, and the specification bounds
   that latency without fixing it.
 - The verify unit's clock gate takes its enable from the table compare through the probe. The tree clocks that gate about
-  270 ps before its registers, which that enable path loses. It was the worst path after the tree (-237 ps before repair);
-  its own slack at sign-off was not read out, and the worst setup slack over all paths is +8.0 ps.
+  270 ps before its registers, which that enable path loses. It was the worst path after the tree in run 10 (-237 ps
+  before repair); its own slack at sign-off was not read out, and the worst setup slack over all paths is +18.3 ps
+  (run 11).
 - `bench_superblock_cycles` (965) divides by every frame, including the four-beat frame that each case starts with after
   reset, so it is below 1,024 even though the input runs at one beat a cycle.
 - The SRAM timing views are typical only, so every path through a macro is an estimate, and their power is Liberty's plus
   the 2 mW of the specification.
-- The synthesised netlist is about 83,600 cells against the plan's 50,000, mainly in the 24 hash lanes, the verify and the
-  record FIFO, so the outline is 258.6 x 161.7 um rather than the plan's 224 x 140 um.
+- The synthesised netlist is about 84,800 cells against the plan's 50,000, mainly in the 24 hash lanes, the verify and the
+  record FIFO, so the outline is 259.3 x 162.0 um rather than the plan's 224 x 140 um.
 
 ## Project checks
 
@@ -120,7 +123,7 @@ derived from the installed ASAP7 platform at build time by `flow/derive_platform
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make gds` | clock tree and repair, routing, and the final database and GDS |
 | `make eco` | slew and capacitance repair on the routed database, in `build/flow/RUN_eco`, with its final report and GDS |
-| `make signoff` | the level from a clean checkout to GDS and its ECO, then `signoff run` with every check and all project checks (`flow/signoff_checks.sh`) |
+| `make signoff` | the level from a clean checkout to GDS and its ECO, then the landing-point check, `signoff run --record` with every check, and all project checks (`flow/signoff_checks.sh`) |
 | `make picture` | the layout picture from the GDS |
 | `python3 model/gen_cases.py` | rewrites `tests/cases/` from the reference model |
 
