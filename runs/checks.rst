@@ -44,6 +44,9 @@ Each check that the project writes was run once on a damaged input and failed as
    * - ``make check-lattice``
      - the floorplan of run 10, whose core is 0.648 um narrower than run 11's, against the landing points written from run 11
      - ``diff`` shows both rails' points 0.324 um apart, ``Error 1``
+   * - ``flow/eco_repair.tcl``, marker guard
+     - run 11's ECO, whose fourth routing attempt left 2,288 markers on a database that had none
+     - ``ERROR FLW-0538 eco repair: routing left 2288 markers, more than the 0 it started from``, exit 2
    * - either odb check
      - a missing database
      - fails

@@ -98,8 +98,20 @@ The ECO stage
 -------------
 
 ``make signoff`` went on to ``make eco``. ``repair_design`` with the ECO's 10% margin found 5 slew violations and
-inserted 5 buffers, and 939 nets were routed again. Detailed routing stopped on a pin without an access point in each
-attempt, each time on a different scan flop's SE pin (``u_control.cfg_salt[52]``, ``u_record_out/bank_even[5][38]``,
-``u_verify/as_data[62]``), and each retry routed the nets around that flop again. The fourth attempt was still running
-when this record was written; if it fails, ``make signoff`` stops at the ECO and runs no check of its own. The routed
-database before the ECO is the one signed off above.
+inserted 5 buffers, and 939 nets were routed again. Detailed routing stopped on a pin without an access point in each of
+the first three attempts, each time on a different scan flop's SE pin (``u_control.cfg_salt[52]``,
+``u_record_out/bank_even[5][38]``, ``u_verify/as_data[62]``), and each retry routed the nets around that flop again. The
+fourth attempt finished its 20 iterations with 2,288 markers, against none in its input, so the script refused the
+database (``FLW-0538``) and ``make signoff`` stopped there, exit 2, before ``flow/signoff_checks.sh``. The sign-off and
+the project checks above were run by hand on the database before the ECO.
+
+The slew misses
+---------------
+
+All 36 pins over the limit at FF in OpenSTA on the flow's own extraction (356.4 ps at worst; sign-off counts 35) are
+loads of one net,
+``u_table_b/net9160``, which a ``BUFx24`` (LVT) placed by the flow drives to 81 loads across hash table B's logic. The
+wire, not the driver, sets the slew: with the driver swapped to SLVT in the same session, the worst pin improved by about
+1 ps and 35 pins stayed over. So a threshold swap, which would need no routing, does not mend it; the net has to be split,
+which needs new cells and routing, either in the flow (a fanout limit for repair, for example) or in an ECO that routes
+cleanly. Neither has been tried.

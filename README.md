@@ -17,8 +17,8 @@ seven-layer platform, and `signoff run` on that routed design passed every check
 `electrical` (slew on 6 pins at SS and 35 at FF, all within 34 ps of the 320 ps limit) on the pending list. The design is
 therefore **not signed off**. Setup and hold at SS, TT and FF with extracted parasitics, the comparison with the RTL,
 equivalence, gate-level simulation, crossings, clocks, IR drop, routing, DRC and LVS pass, as do all of the project's own
-checks. `make signoff` itself does not finish: its ECO stage, which would repair that slew, stops in detailed routing
-(below), so the sign-off run was started by hand on the database before the ECO. Figures name the run that made them.
+checks. `make signoff` itself does not finish: its ECO stage, which would repair that slew, fails in detailed routing
+(below), so the sign-off run and the project checks were run by hand on the database before the ECO. Figures name the run that made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -51,15 +51,17 @@ synthesis that keeps the register arrays' names (run 11) widened the core from 2
 
 ## Known weaknesses
 
-- 6 pins exceed the 320 ps slew limit at SS (35 at FF, worst 353.3 ps), first at `u_table_b/_6048_/A`, after repair in
-  the flow with a 20% margin (run 11). `make eco` (`flow/eco_repair.tcl`) repairs slew on the routed database, locks the
-  cells already placed, and routes the changed nets and their neighbours' again. Its detailed routing stops on pins with
-  no access point (DRT-1231) on flops that it did not touch: on run 10 always on the same D pin, on run 11 on a
-  different scan-enable pin in each attempt. Rerouting around the pin got past it on run 10 but left 263 markers, so the
-  ECO now refuses a database with more markers than its input. The cause is not found, the ECO gives no database, and
-  `make signoff` stops there; run 11's sign-off was run by hand on the database before the ECO.
-- `make signoff` from a clean checkout reached the ECO once (run 11); the clone was fast-forwarded during the run with
-  commits that changed no stage's input (`runs/run11.rst`).
+- 6 pins exceed the 320 ps slew limit at SS (35 at FF, worst 353.3 ps), all loads of one net in hash table B
+  (`u_table_b/net9160`, a `BUFx24` driving 81 loads), after repair in the flow with a 20% margin (run 11). The wire sets
+  the slew, so a threshold swap of the driver gains about 1 ps; the net has to be split. `make eco`
+  (`flow/eco_repair.tcl`) repairs slew on the routed database, locks the cells already placed, and routes the changed
+  nets and their neighbours' again, but its detailed routing stops on pins with no access point (DRT-1231) on flops that
+  it did not touch: on run 10 always on the same D pin, on run 11 on a different scan-enable pin in each attempt.
+  Rerouting around the pin gets past it but leaves many markers (263 on run 10, 2,288 on run 11), so the ECO refuses
+  such a database. The cause is not found.
+- `make signoff` from a clean checkout (run 11) stops at that ECO stage, exit 2, before its sign-off and project checks;
+  those were run by hand on the database before the ECO. The clone was fast-forwarded during the run with commits that
+  changed no stage's input (`runs/run11.rst`).
 - The hold slack at FF (+5.1 ps, scan input to a scan flop) and the setup slack at SS (+18.3 ps) leave little room.
 - The `rtl` comparison passes with 539 of 38,201 compare points resting on 20,000 random cycles rather than a proof.
 - Four mutants survive the bench. Three were judged equivalent by reading the RTL, not by proof: the builder's clock enable
