@@ -1,8 +1,9 @@
 # Slew and capacitance repair on the routed database. Only new and resized cells change, and
 # only their nets and their neighbours' are routed again, with the nets that the router's
-# checker marked. With nothing to repair, the database passes unchanged: the marked nets alone
-# are not routed again, since on run 10 routing again in this session left more markers than it
-# cleared.
+# checker marked; where the router stops on a pin without an access point, every net is routed
+# again from its global-route guides. With nothing to repair, the database passes unchanged: the
+# marked nets alone are not routed again, since on run 10 routing again in this session left more
+# markers than it cleared.
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
@@ -144,37 +145,28 @@ utl::info FLW 531 "eco repair: [dict size $nets] nets routed again"
 global_route -end_incremental
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not
-# touched. That cell's nets and its neighbours' lose their wires too, and the router runs again.
-set attempts 4
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(OUT_DRC)} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# touched. On runs 10 and 11, routing again only the nets around each such pin stopped on another
+# pin three times and at last left hundreds to thousands of markers. So at the first such stop
+# every signal and clock wire is destroyed, the global route's guides are kept, and the whole
+# level is routed again from them, as the first detailed route was.
+utl::teeStringBegin
+set failed [catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(OUT_DRC)} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    utl::error FLW 534 "eco repair: detailed routing failed: $message"
   }
-  if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-    utl::error FLW 534 "eco repair: detailed routing failed in attempt $attempt: $message"
-  }
-  regexp {^(.*)/[^/]+$} $pin -> inst_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 535 "eco repair: cell $inst_name of pin $pin is not in the database"
-  }
-  set box [$inst getBBox]
-  set extra [dict create]
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach
-        && [$near yMax] >= [$box yMin] - $reach && [$near yMin] <= [$box yMax] + $reach} {
-      set extra [add_nets $extra $other]
+  set all [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set all [$net getName] $net
     }
   }
-  destroy_wires $extra
-  utl::info FLW 536 "eco repair: attempt $attempt stopped on $pin; [dict size $extra] nets around it routed again"
+  destroy_wires $all
+  utl::info FLW 536 "eco repair: routing stopped on $pin; all [dict size $all] nets routed again from their guides"
+  if {[catch {detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(OUT_DRC)} message]} {
+    utl::error FLW 535 "eco repair: routing every net again failed: $message"
+  }
 }
 # A routed database with more markers than the one it started from is not written.
 set markers_after [count_markers $::env(OUT_DRC)]
