@@ -15,7 +15,21 @@ foreach corner {slow fast} tag {SS FF} {
   }
 }
 read_db $::env(IN)
-read_sdc $::env(SDC)
+# The flow's fanout limit (flow/fanout.tcl) splits large nets before routing, where the wires are
+# only estimated. On the routed database the extracted slew is measured, and the repair answers to
+# sign-off's limits, slew and capacitance, so the fanout limit is left out of the constraints.
+set sdc_in [open $::env(SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_path [file rootname $::env(OUT)].sdc
+set sdc_out [open $sdc_path w]
+foreach line [split $sdc_text \n] {
+  if {![string match "set_max_fanout *" [string trim $line]]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+read_sdc $sdc_path
 source $platform/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
