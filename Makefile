@@ -126,6 +126,7 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_repair.tcl
 	$(ECO_SETTINGS) $(OPENROAD) flow/eco_repair.tcl
 	mv $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) $(ORFS_FLAGS) WORK_HOME=$(ECO_WORK) DONT_USE_CELLS="$(DONT_USE)" do-6_report
 	$(MAKE) $(ORFS_FLAGS) WORK_HOME=$(ECO_WORK) DONT_USE_CELLS="$(DONT_USE)" do-gds
 
