@@ -233,7 +233,7 @@ register and the flip-flops are then named by a flattened index, which the sign-
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit e6707cc, the last change to ``rtl/``, from which runs 09 to 11 were built. A
+The RTL is frozen as it stands since commit e6707cc, the last change to ``rtl/``, from which runs 09 to 12 were built. A
 later change to ``rtl/`` needs a reason from a report, a review or a failing test. The outline follows the synthesised area
 (see Floorplan); the word-by-word mapping of the register arrays widened the core from 258.606 x 161.730 um (run 10) to
 259.254 x 162.000 um (run 11).
@@ -317,3 +317,18 @@ The wide compares between macros are the paths that set the clock. Each minimum 
 stage, and the selector and the verify register the macro outputs before comparing. The probe cannot, because its compare
 falls in the macro's read cycle, so its comparators are placed at the hash tables' pin edges. The builder's
 read-modify-write takes a bank's read data to the same bank's write data in one cycle and is placed there too.
+
+Repair
+------
+
+The flow repairs timing at SS and FF with margins of 10 ps for setup and 25 ps for hold, and slew and capacitance with a
+20% margin on the limits. Its repair in placement, after the tree and after global routing also limits fanout to 32
+(``flow/fanout.tcl``), a limit of the flow's alone: neither the kit's cells nor the sign-off constraints give one. Without
+it, one net of 81 loads in hash table B was estimated at 98 ps of slew in placement and extracted at 322 ps at SS after
+routing, over the 320 ps limit (run 11); with it, the worst slew after routing is 270.6 ps at SS (run 12).
+
+The ECO stage (``flow/eco_repair.tcl``) repairs slew and capacitance on the routed database against the sign-off limits
+with a 10% margin, without the flow's fanout limit. With nothing to repair it passes the database on unchanged, as on run
+12. Otherwise only new and resized cells are placed and the nets around them are routed again; where the router stops on a
+pin without an access point, every net is routed again from the global route's guides, which took 56 minutes with 6
+threads and left no marker on run 11.

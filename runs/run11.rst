@@ -114,4 +114,19 @@ loads of one net,
 wire, not the driver, sets the slew: with the driver swapped to SLVT in the same session, the worst pin improved by about
 1 ps and 35 pins stayed over. So a threshold swap, which would need no routing, does not mend it; the net has to be split,
 which needs new cells and routing, either in the flow (a fanout limit for repair, for example) or in an ECO that routes
-cleanly. Neither has been tried.
+cleanly. Both were then tried: the ECO below, and the fanout limit in run 12.
+
+The ECO again, routing every net from its guides
+------------------------------------------------
+
+The ECO was run again on run 11's routed database with ``flow/eco_repair.tcl`` of cfa5150, in the same clone, by
+``make eco RUN=run11 THREADS=6``. It inserted the same 5 buffers, and its incremental routing stopped again on
+``u_control.cfg_salt[52]``'s SE pin after 10 minutes. Every signal and clock wire was then destroyed and the level routed
+again from the global route's guides: 0 markers after 8 iterations, in 56 minutes with 6 threads. The final report and the
+GDS followed.
+
+``flow/signoff_checks.sh run11_eco 6`` on that database gave SIGNOFF FAIL with 26 checks passed. The only failure was
+``electrical``, whose every limit passed: it failed because the pending row for it no longer matched any miss, and
+sign-off asks for such a row to be removed. Setup was +17.1 ps at SS and hold +5.0 ps at FF. Of the project checks, all
+passed but ``check-clocks``, which stopped because the ECO folder lacked ``6_final.sdc``; with that file copied in by hand
+it passed. The pending row was removed (0a03667) and the ECO recipe now copies the file (22af31d).

@@ -6,72 +6,70 @@ that followed that one by two superblocks in the stored stream. While the superb
 the prefetched region finds byte-exact matches, which leave the block as records. The block is flat RTL for ASAP7 with the
 metal stack cut to M1 to M7, at 1.1 GHz, with ten SRAM macros.
 
-![Routed layout of run 11](runs/layout.png)
+![Routed layout of run 12](runs/layout.png)
 
-The picture is the GDS of run 11, drawn by `make picture` (`flow/layout_picture.py`).
+The picture is the GDS of run 12, drawn by `make picture` (`flow/layout_picture.py`).
 
 ## Status
 
-Run 11 is the first run of `make signoff` from a clean checkout. It built the level from synthesis to the GDS on the
-seven-layer platform, and `signoff run` on that routed design passed every check but one: SIGNOFF OPEN, with
-`electrical` (slew on 6 pins at SS and 35 at FF, all within 34 ps of the 320 ps limit) on the pending list. The design is
-therefore **not signed off**. Setup and hold at SS, TT and FF with extracted parasitics, the comparison with the RTL,
-equivalence, gate-level simulation, crossings, clocks, IR drop, routing, DRC and LVS pass, as do all of the project's own
-checks. `make signoff` itself does not finish: its ECO stage, which would repair that slew, fails in detailed routing
-(below), so the sign-off run and the project checks were run by hand on the database before the ECO. Figures name the run that made them.
+Run 12 is **signed off**: `signoff run` on its routed design gave SIGNOFF PASS, with every check passed or not
+applicable, and every project check passed (`runs/run12.rst`). It was built by `make signoff` in a clean checkout, from
+the derived platform to the GDS, its ECO stage and the sign-off. The run was not one uninterrupted pass: its first ECO
+stage was stopped by hand and run again after a fix to the ECO script, and one missing file of the ECO folder was copied
+in by hand before the clock report, which the Makefile now does (both in `runs/run12.rst`). Figures name the run that
+made them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +18.3 ps, hold +5.1 ps, shift mode setup +4,854 ps | run 11, `signoff` slack |
+| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +11.3 ps, hold +13.3 ps, shift mode setup +993.9 ps | run 12, `signoff` slack |
+| Slew | 320 ps | 270.6 ps at worst (SS) | run 12, `signoff` electrical |
 | Throughput | 8 bytes a cycle, at most 1,024 cycles a superblock | 965 cycles a superblock | bench `workload` |
 | Selector | request within 128 cycles | 83 cycles | bench `workload` |
 | Probe bound | result within 5 cycles of the beat | asserted in the RTL, no failure | all bench runs |
-| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 84,792 cells at `SKETCH_K` = 6 after synthesis, 94,584 routed | run 11 |
-| Outline | 1.6 : 1, 56% utilisation | core 259.254 x 162.000 um, aspect 1.600, 56.05% at the floorplan | run 11, `make check-place` |
-| Pin edges, macro orientation | as planned | signal pins on their edges, 10 macros in R0 or MY | run 11, `make check-place` |
-| Scan | 16 chains, 15 on `clk` and one on `pclk` | 15 chains of 791 or 792 flops and 1 of 269, pattern through every chain of the final netlist | run 11, `make check-scan` |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run 11, `make check-stack` |
-| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | run 11, `make check-grid` |
-| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.24% (15.7 mV), fed at the M7 landing lattice | run 11, `signoff` ir |
-| SLVT share | at most 25% of cells | 0.85% (LVT 4.91%) | run 11, `make check-targets` |
-| Clock tree | no number in the specification | 415 ps latency at SS, 75.6 ps skew, port skew 39.2 ps | run 11, `signoff` clocks, `make check-clocks` |
-| Power | no number in the specification | 60.4 mW on the workload at TT (macros 25.1 mW, clock 7.0 mW) | run 11, `signoff` power |
-| Coverage | 90% lines and branches | 99.83% lines, 99.47% branches | run 11, `signoff` coverage |
-| Mutants | signoff bars | 27 of 30 and 19 of 20 caught | run 11, `signoff` mutants |
+| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 84,792 cells at `SKETCH_K` = 6 after synthesis, 96,090 routed | run 12 |
+| Outline | 1.6 : 1, 56% utilisation | core 259.254 x 162.000 um, aspect 1.600, 56.05% at the floorplan | run 12, `make check-place` |
+| Pin edges, macro orientation | as planned | signal pins on their edges, 10 macros in R0 or MY | run 12, `make check-place` |
+| Scan | 16 chains, 15 on `clk` and one on `pclk` | 15 chains of 791 or 792 flops and 1 of 269, pattern through every chain of the final netlist | run 12, `make check-scan` |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run 12, `make check-stack` |
+| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | run 12, `make check-grid` |
+| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.26% (15.8 mV), fed at the M7 landing lattice | run 12, `signoff` ir |
+| SLVT share | at most 25% of cells | 0.89% | run 12, `make check-targets` |
+| Clock tree | no number in the specification | 416 ps latency at SS, 72.1 ps skew, port skew 38.8 ps | run 12, `signoff` clocks, `make check-clocks` |
+| Power | no number in the specification | 60.6 mW on the workload at TT (macros 25.1 mW, clock 7.0 mW) | run 12, `signoff` power |
+| Coverage | 90% lines and branches | 99.83% lines, 99.47% branches | run 12, `signoff` coverage |
+| Mutants | signoff bars | 27 of 30 and 19 of 20 caught | run 12, `signoff` mutants |
 
-What is open is listed in `signoff/pending`, each row with its figure. The design is implemented flat as one level, so
+`signoff/pending`, the list of open sign-off items, is empty since run 12. The design is implemented flat as one level, so
 flat timing across a hierarchy does not arise and no script of the project's covers it.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit e6707cc, the last change to `rtl/`, from which runs 09 to 11 were built. A
+The RTL is frozen as it stands since commit e6707cc, the last change to `rtl/`, from which runs 09 to 12 were built. A
 later change to `rtl/` needs a reason from a report, a review or a failing test. The outline follows the synthesised area:
 synthesis that keeps the register arrays' names (run 11) widened the core from 258.606 x 161.730 um to
 259.254 x 162.000 um.
 
 ## Known weaknesses
 
-- 6 pins exceed the 320 ps slew limit at SS (35 at FF, worst 353.3 ps), all loads of one net in hash table B
-  (`u_table_b/net9160`, a `BUFx24` driving 81 loads), after repair in the flow with a 20% margin (run 11). The wire sets
-  the slew, so a threshold swap of the driver gains about 1 ps; the net has to be split. `make eco`
-  (`flow/eco_repair.tcl`) repairs slew on the routed database, locks the cells already placed, and routes the changed
-  nets and their neighbours' again, but its detailed routing stops on pins with no access point (DRT-1231) on flops that
-  it did not touch: on run 10 always on the same D pin, on run 11 on a different scan-enable pin in each attempt.
-  Rerouting around the pin gets past it but leaves many markers (263 on run 10, 2,288 on run 11), so the ECO refuses
-  such a database. The cause is not found.
-- `make signoff` from a clean checkout (run 11) stops at that ECO stage, exit 2, before its sign-off and project checks;
-  those were run by hand on the database before the ECO. The clone was fast-forwarded during the run with commits that
-  changed no stage's input (`runs/run11.rst`).
-- The hold slack at FF (+5.1 ps, scan input to a scan flop) and the setup slack at SS (+18.3 ps) leave little room.
-- The `rtl` comparison passes with 539 of 38,201 compare points resting on 20,000 random cycles rather than a proof.
+- `make signoff` has not yet run from a clean checkout in one uninterrupted pass at the current commit: run 12 needed the
+  two steps by hand listed under Status. Run 13 repeats it in one pass; the table of runs records its outcome once it has one.
+- The ECO's incremental routing stops on a pin without an access point (DRT-1231) on flops that it did not touch: on run
+  10 always on the same D pin, on run 11 on a scan-enable pin. The cause is not found. The ECO then routes every net again
+  from the global route's guides, which cleared it on run 11 (0 markers) but takes about an hour. On run 12 the ECO had
+  nothing to repair.
+- The setup slack at SS (+11.3 ps, from the input `m_pf_ready`) and the hold slack at FF (+13.3 ps, scan input to a scan
+  flop) leave little room.
+- The flow's fanout limit of 32 is its own, and one net of 33 loads (`u_builder/fanout12516`) was over it after routing on run 12; the
+  sign-off constraints and the kit give no fanout limit, and that net's slew is within the limit.
+- The `rtl` comparison passes with 539 of 38,201 compare points resting on 20,000 random cycles rather than a proof (run 12).
 - Four mutants survive the bench. Three were judged equivalent by reading the RTL, not by proof: the builder's clock enable
   on the table hand-over, the record output's hold flag in its write count, and the `running` term of the start condition.
   The fourth inverts a clock gate's clock, which only moves the request one cycle earlier, and the specification bounds
   that latency without fixing it.
 - The verify unit's clock gate takes its enable from the table compare through the probe. The tree clocks that gate about
   270 ps before its registers, which that enable path loses. It was the worst path after the tree in run 10 (-237 ps
-  before repair); its own slack at sign-off was not read out, and the worst setup slack over all paths is +18.3 ps
-  (run 11).
+  before repair); its own slack at sign-off was not read out, and the worst setup slack over all paths is +11.3 ps
+  (run 12).
 - `bench_superblock_cycles` (965) divides by every frame, including the four-beat frame that each case starts with after
   reset, so it is below 1,024 even though the input runs at one beat a cycle.
 - The SRAM timing views are typical only, so every path through a macro is an estimate, and their power is Liberty's plus
