@@ -73,7 +73,8 @@ Sign-off
 ``flow/signoff_checks.sh run12_eco 8``, the last step of ``make signoff``, ran ``signoff run signoff/zumaia_mf.toml
 -D run=run12_eco -j 8 --record`` in the clone: SIGNOFF PASS, 27 checks passed, with ``lock`` not applicable there since the
 clone has no specification lock beside it. The same command in the project's own checkout on the same database (hard
-links to the clone's results), with ``-j 6``, compared the lock as well; its verdict is in the table of runs.
+links to the clone's results), with ``-j 6``, compared the lock as well: SIGNOFF PASS, 28 checks passed, with the same
+figures. ``runs/signoff.csv`` holds that run's recorded figures.
 
 .. list-table::
    :header-rows: 1

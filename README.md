@@ -12,8 +12,8 @@ The picture is the GDS of run 12, drawn by `make picture` (`flow/layout_picture.
 
 ## Status
 
-Run 12 is **signed off**: `signoff run` on its routed design gave SIGNOFF PASS, with every check passed or not
-applicable, and every project check passed (`runs/run12.rst`). It was built by `make signoff` in a clean checkout, from
+Run 12 is **signed off**: `signoff run` on its routed design gave SIGNOFF PASS in the project's checkout, 28 checks
+passed (the lock among them) and the rest not applicable, and every project check passed (`runs/run12.rst`). It was built by `make signoff` in a clean checkout, from
 the derived platform to the GDS, its ECO stage and the sign-off. The run was not one uninterrupted pass: its first ECO
 stage was stopped by hand and run again after a fix to the ECO script, and one missing file of the ECO folder was copied
 in by hand before the clock report, which the Makefile now does (both in `runs/run12.rst`). Figures name the run that
