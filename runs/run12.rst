@@ -16,8 +16,11 @@ The run did not go through in one pass, and what was done by hand is listed here
    clock report, ``6_final.sdc`` was copied into the ECO folder by hand, which is the line that 22af31d adds to the ECO
    recipe. On run 11's ECO database that file was missing and ``make check-clocks`` failed.
 
-Run 13, ``make signoff`` from a clean clone at 22af31d in one pass, was started to confirm the whole command; its outcome
-is recorded in the table of runs when it has one.
+Run 13 then confirmed the whole command: ``make signoff RUN=run13 THREADS=8`` in a clean clone at 22af31d ran in one
+pass, with nothing done by hand, in 3 hours 5 minutes (with ``.ci/run`` sharing the machine for part of it). Its detailed
+routing took the same 9 iterations, its ECO had nothing to repair, and its sign-off gave SIGNOFF PASS (27 checks, ``lock``
+not applicable in the clone) with every figure of ``report.json`` equal to run 12's, save the bench's simulation time.
+Every project check passed.
 
 What changed from run 11
 ------------------------

@@ -14,9 +14,10 @@ The picture is the GDS of run 12, drawn by `make picture` (`flow/layout_picture.
 
 Run 12 is **signed off**: `signoff run` on its routed design gave SIGNOFF PASS in the project's checkout, 28 checks
 passed (the lock among them) and the rest not applicable, and every project check passed (`runs/run12.rst`). It was built by `make signoff` in a clean checkout, from
-the derived platform to the GDS, its ECO stage and the sign-off. The run was not one uninterrupted pass: its first ECO
-stage was stopped by hand and run again after a fix to the ECO script, and one missing file of the ECO folder was copied
-in by hand before the clock report, which the Makefile now does (both in `runs/run12.rst`). Figures name the run that
+the derived platform to the GDS, its ECO stage and the sign-off, with two steps by hand (`runs/run12.rst`). Run 13 then
+ran `make signoff` from a clean checkout at 22af31d in one pass, with nothing done by hand, in about three hours: SIGNOFF
+PASS, every project check passed, and every figure of its sign-off report equal to run 12's but the bench's
+simulation time. Figures name the run that
 made them.
 
 | Target | Specification | Measured | Source |
@@ -51,8 +52,6 @@ synthesis that keeps the register arrays' names (run 11) widened the core from 2
 
 ## Known weaknesses
 
-- `make signoff` has not yet run from a clean checkout in one uninterrupted pass at the current commit: run 12 needed the
-  two steps by hand listed under Status. Run 13 repeats it in one pass; the table of runs records its outcome once it has one.
 - The ECO's incremental routing stops on a pin without an access point (DRT-1231) on flops that it did not touch: on run
   10 always on the same D pin, on run 11 on a scan-enable pin. The cause is not found. The ECO then routes every net again
   from the global route's guides, which cleared it on run 11 (0 markers) but takes about an hour. On run 12 the ECO had
