@@ -35,12 +35,14 @@ ECO, and ``make check-views RUN=name`` reads them back. ``make signoff`` runs bo
        exception with its reason. The port budgets count from one port register's clock pin, the one nearest the
        block's mean clock arrival, in place of the project's sign-off helper.
 
-The models were checked against the routed netlist at each corner (``make check-views``). Setup and hold at the inputs
-and clock to output agree within 5 ps. The models carry no on-chip variation, and their hold at the outputs uses the
-latest clock to output delay, so it is optimistic by up to about 150 ps (run 17). Hold at the block's outputs must be taken from
-the netlist and SPEF. The input arcs and the clock latency include the ``BUFx4_ASAP7_75t_R`` that the block's
-constraints put on every input, about 3 ps at SS, which a parent that drives the pins itself counts twice. The reset pins
-appear as ordinary clocked inputs.
+The models were checked against the routed netlist at each corner (``make check-views``), both sides with ideally
+driven pins. Setup and hold at the inputs and clock to output agree within 5 ps (largest 1.1 ps, views made from run
+17's database after release 1.0). The models carry no on-chip variation, and their hold at the outputs uses the latest
+clock to output delay, so it is optimistic by up to about 150 ps (run 17). Hold at the block's outputs must be taken from
+the netlist and SPEF. The models are made without the ``BUFx4_ASAP7_75t_R`` that the block's constraints put on every
+input, so the parent times its own drivers into the pins once. The models of release 1.0 included that driver in every
+input arc and in the clock latency: against ideally driven pins they were up to 40 ps off at SS (clock to output of
+``s_reg_tready``), where this document had said about 3 ps. The reset pins appear as ordinary clocked inputs.
 
 Outline and pins
 ----------------

@@ -200,13 +200,15 @@ def main():
         probe = re.sub(r" -reference_pin \$\w+", "", handle.read())
     bounds = re.findall(r"(?m)^set_max_delay .*-from \[get_ports (\S+)\].*\n", probe)
     probe = re.sub(r"(?m)^set_max_delay .*-from \[get_ports \S+\].*\n", "", probe)
+    # The models are written from ideally driven pins and leave the driver to the parent, so
+    # both sides are timed without the constraints' driving cell.
     ideal = re.sub(r"(?m)^set_driving_cell .*\n", "", probe)
     check("reference_pin" not in probe and ideal != probe,
-          "func constraints without reference pins, and without the driving cell for the model")
+          "func constraints without reference pins, and without the driving cell on either side")
     note("the port comparison leaves out the %d latency-free bounds from %s, which no Liberty arc can hold"
          % (len(bounds), " ".join(sorted(set(bounds))) or "no port"))
     with open(os.path.join(work, "probe_design.sdc"), "w") as handle:
-        handle.write(probe)
+        handle.write(ideal)
     with open(os.path.join(work, "probe_model.sdc"), "w") as handle:
         handle.write(ideal)
 

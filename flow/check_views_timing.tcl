@@ -63,8 +63,8 @@ if {$role eq "sdc"} {
 
 # port timing
 # Both sides take the functional constraints with the port delays counted from the clock edge
-# at the port and without derates, which the model leaves out. The model's pins are driven
-# ideally, because its arcs already hold the boundary driving cell. The constraints come before
+# at the port and without derates, which the model leaves out. Both sides' pins are driven
+# ideally, as the model was made, since the parent drives them itself. The constraints come before
 # the SPEF, so that the port loads are in the parasitics that OpenSTA reduces.
 read_sdc $work/probe_$role.sdc
 set_propagated_clock [all_clocks]

@@ -44,10 +44,33 @@ proc load_parasitics {} {
     estimate_parasitics -placement
   }
 }
+# The constraints are read without their driving cell. write_timing_model would count its delay
+# into every input arc and into the clock latency, and a parent that drives the pins itself would
+# then count it twice. The files are copied with that one line left out, so that the sourced
+# reset exceptions are found beside them.
+set ideal $work/constraints_${mode}_$corner
+file mkdir $ideal
+set dropped 0
+foreach path [glob $::env(CONSTRAINTS)/*.sdc] {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set count [regsub -all -line {^set_driving_cell .*$} $text "# driving cell left to the parent" text]
+  if {[file tail $path] eq "$mode.sdc"} {
+    set dropped $count
+  }
+  set file [open $ideal/[file tail $path] w]
+  puts -nonewline $file $text
+  close $file
+}
+if {$dropped != 1} {
+  puts stderr "views: $dropped driving cell lines in $mode.sdc, where one was expected"
+  exit 1
+}
 read_db $results/$stage.odb
 load_parasitics
 set clock_tree_built 1
-read_sdc $constraints
+read_sdc $ideal/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # reference pin candidates
@@ -80,8 +103,7 @@ close $offsets
 
 # timing model
 # Port delays, port loads and derates are set aside while the model is made, so it holds the
-# routed timing of the block without on-chip variation. The driving cell of the constraints
-# stays, so the input arcs and the clock latency include its delay into each pin.
+# routed timing of the block without on-chip variation, from ideally driven pins.
 if {$mode ne "func"} {
   exit
 }

@@ -63,6 +63,12 @@ Each check that the project writes was run once on a damaged input and failed as
      - run 14's views, whose output drivers stood up to 90 um from their pins
      - ``FAIL: SS clock to output of 169 ports (169 timed) within 5.0 ps of the routed netlist, largest 13.90 ps at
        m_pf_addr[38], 40 over``, which led to ``flow/port_buffers.tcl``
+   * - ``flow/check_views.py``, driving cell
+     - run 17's views, the models of release 1.0, made with the constraints' driving cell on every input, checked with
+       both sides driven ideally
+     - ``FAIL: SS clock to output of 169 ports (169 timed) within 5.0 ps of the routed netlist, largest 40.28 ps at
+       s_reg_tready, 169 over``, and the same for setup and hold at the inputs, 9 failures in all; the views made again
+       from the same database without the driving cell pass (largest 1.09 ps)
    * - ``flow/path_report.tcl``
      - run 14's final database, whose stage constraints still held the widened reset exceptions
      - prints ``set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 909.0000`` among the exceptions on the reset
