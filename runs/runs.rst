@@ -3,7 +3,7 @@ Runs
 
 Each run went through synthesis, floorplan and placement at 909 ps with the project's hooks. For runs 01 to 09, slack is
 setup at SS from the placed database with placement parasitics and no timing repair, and hold is at SS with ideal clocks.
-Runs 10 to 14, 16 and 17 were routed and went through the sign-off command: their slack is the sign-off command's, with extracted parasitics, setup at SS and hold at
+Runs 10 to 14 and 16 to 19 were routed and went through the sign-off command: their slack is the sign-off command's, with extracted parasitics, setup at SS and hold at
 FF, over both modes, and its DRC column counts the router checker's markers. Area is the placed standard cell and macro
 area over the core.
 
@@ -172,4 +172,28 @@ area over the core.
      - 84,759
      - 56.05% at the floorplan (95,736 cells routed)
 
-Records: ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).
+   * - 18
+     - 16f587c (tag ``v1.0``)
+     - ``make signoff`` from a clean checkout in one pass, SIGNOFF PASS, every project check and the views; figures equal
+       to run 17's
+     - +16.5
+     - 0
+     - +13.7
+     - 0 (global routing)
+     - 0 router markers, 0 DRC deck markers beyond the stock blocks'
+     - 84,759
+     - 56.05% at the floorplan (95,736 cells routed)
+
+   * - 19
+     - 53ab123, timing models without the driving cell
+     - ``make signoff`` from a clean checkout in one pass, SIGNOFF PASS, every project check and the views; layout equal to
+       run 18's; release 1.0.1
+     - +16.5
+     - 0
+     - +13.7
+     - 0 (global routing)
+     - 0 router markers, 0 DRC deck markers beyond the stock blocks'
+     - 84,759
+     - 56.05% at the floorplan (95,736 cells routed)
+
+Records: ``run19.rst`` (release 1.0.1), ``run18.rst`` (release 1.0 in one pass), ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).
