@@ -25,7 +25,10 @@ ECO, and ``make check-views RUN=name`` reads them back. ``make signoff`` runs bo
        edges), VDD and VSS as 26 M7 straps each, and obstructions over the whole block on M1 to M7
    * - ``zumaia_mf_ss.lib``, ``zumaia_mf_tt.lib``, ``zumaia_mf_ff.lib``
      - timing models made by the timer from the routed netlist and its SPEF under the functional constraints, one corner
-       a session, with VDD and VSS as supply pins
+       a session, with VDD and VSS as supply pins. Their output arcs hold the latest delays, for max analysis.
+   * - ``zumaia_mf_ss_min.lib``, ``zumaia_mf_tt_min.lib``, ``zumaia_mf_ff_min.lib``
+     - the same models with the earliest delays on the output arcs, for min analysis: a parent reads the pair of a
+       corner with ``read_liberty -max`` and ``read_liberty -min``. Written by ``make views`` since release 1.0.1.
    * - ``zumaia_mf.v``, ``zumaia_mf_pg.v``
      - the routed netlist without fill, tap and decap cells, and the whole netlist with supply pins
    * - ``zumaia_mf.spef``
@@ -37,9 +40,13 @@ ECO, and ``make check-views RUN=name`` reads them back. ``make signoff`` runs bo
 
 The models were checked against the routed netlist at each corner (``make check-views``), both sides with ideally
 driven pins. Setup and hold at the inputs and clock to output agree within 5 ps (largest 1.1 ps, run 19). The models carry
-no on-chip variation, and their hold at the outputs uses the latest clock to output delay, so it is optimistic by up to
-144 ps at SS and 76 ps at FF (run 19). Hold at the block's outputs must be taken from
-the netlist and SPEF. The models are made without the ``BUFx4_ASAP7_75t_R`` that the block's constraints put on every
+no on-chip variation. The timer's ``write_timing_model`` keeps only the latest arrival at each output, so the models of
+release 1.0.1 alone are optimistic for hold at the outputs, by up to 144 ps at SS and 76 ps at FF (run 19); for them,
+hold at the block's outputs must be taken from the netlist and SPEF. The minimum models correct this: each output arc's
+delay table is moved earlier by the difference between the latest and the earliest arrival at that output, found in the
+same timing session. Read as a pair, they give hold at the outputs within 5 ps of the routed netlist at every corner
+(largest 1.1 ps, views of run 19's database made after release 1.0.1). Their transition tables are those of the latest
+path. The models are made without the ``BUFx4_ASAP7_75t_R`` that the block's constraints put on every
 input, so the parent times its own drivers into the pins once. The models of release 1.0 included that driver in every
 input arc and in the clock latency: against ideally driven pins they were up to 40 ps off at SS (clock to output of
 ``s_reg_tready``), where this document had said about 3 ps. The reset pins appear as ordinary clocked inputs.

@@ -32,7 +32,8 @@ EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycl
 # from the routed timing, so those differ only by rounding. Its output arcs see the port's wire
 # as a lumped load at the driver and leave out the wire's resistance into the 10 fF port load,
 # so they come out early by about R x 10 fF. 5 ps admits about 25 um of M4 or M5 (20 ohm/um)
-# between a port's driver and its pin, and a longer port wire fails.
+# between a port's driver and its pin, and a longer port wire fails. The minimum model moves each
+# output arc by one constant, so the same holds for its hold at the outputs.
 TOLERANCE = 5.0
 
 failures = 0
@@ -119,7 +120,8 @@ def main():
 
     # inputs
     expected = ["zumaia_mf.gds", "zumaia_mf.lef", "zumaia_mf.v", "zumaia_mf_pg.v", "zumaia_mf.spef",
-                "zumaia_mf_func.sdc", "zumaia_mf_shift.sdc"] + ["zumaia_mf_%s.lib" % tag for tag in tags]
+                "zumaia_mf_func.sdc", "zumaia_mf_shift.sdc"] + ["zumaia_mf_%s%s.lib" % (tag, suffix)
+                                                                for tag in tags for suffix in ("", "_min")]
     missing = [name for name in expected if not os.path.isfile(os.path.join(views, name))]
     others = [os.path.join(platform, "lef/asap7_tech_1x_201209.lef"), arguments.rtl,
               os.path.join(arguments.constraints, "func.sdc"), os.path.join(arguments.constraints, "shift.sdc")]
@@ -394,18 +396,21 @@ def check_timing(views, tag, design_result, model_result, netlist, netlist_bits)
     design_output = design_result[0]
     model_output = model_result[0]
 
-    # liberty
-    warnings = [entry[0] for entry in fields(model_output, "liberty")]
-    check(not warnings, "%s model read by OpenSTA without warning%s" % (label, ", " + warnings[0] if warnings else ""))
-    library_pins = {name: direction for name, direction in fields(model_output, "libpin")}
+    # liberty, the latest and the earliest delays
     expected = dict(netlist_bits)
     for name, (direction, width, bits) in netlist.items():
         expected[name] = direction
-    check(library_pins == expected, "%s model pins equal the netlist's ports (%d pins)" % (label, len(library_pins)))
-    with open(os.path.join(views, "zumaia_mf_%s.lib" % tag)) as handle:
-        supplies = dict(re.findall(r'pg_pin\("(\w+)"\) \{\s*voltage_name : \w+;\s*pg_type : (\w+);', handle.read()))
-    check(supplies == {"VDD": "primary_power", "VSS": "primary_ground"}, "%s model supplies %s" % (
-        label, ", ".join("%s %s" % item for item in sorted(supplies.items())) or "missing"))
+    for suffix, kind in (("", "model"), ("_min", "minimum model")):
+        warnings = [entry[0] for entry in fields(model_output, "liberty" + suffix)]
+        check(not warnings, "%s %s read by OpenSTA without warning%s"
+              % (label, kind, ", " + warnings[0] if warnings else ""))
+        library_pins = {name: direction for name, direction in fields(model_output, "libpin" + suffix)}
+        check(library_pins == expected, "%s %s pins equal the netlist's ports (%d pins)"
+              % (label, kind, len(library_pins)))
+        with open(os.path.join(views, "zumaia_mf_%s%s.lib" % (tag, suffix))) as handle:
+            supplies = dict(re.findall(r'pg_pin\("(\w+)"\) \{\s*voltage_name : \w+;\s*pg_type : (\w+);', handle.read()))
+        check(supplies == {"VDD": "primary_power", "VSS": "primary_ground"}, "%s %s supplies %s" % (
+            label, kind, ", ".join("%s %s" % item for item in sorted(supplies.items())) or "missing"))
 
     # parasitics
     annotation = [entry[0] for entry in fields(design_output, "annotation")]
@@ -428,6 +433,7 @@ def check_timing(views, tag, design_result, model_result, netlist, netlist_bits)
         ("setup at the inputs", "input", 1),
         ("hold at the inputs", "input", 2),
         ("clock to output", "output", 1),
+        ("hold at the outputs, from the minimum model", "output", 2),
     ]
     for title, direction, index in groups:
         differences = []
@@ -453,15 +459,6 @@ def check_timing(views, tag, design_result, model_result, netlist, netlist_bits)
         if not ok:
             for difference, name, routed, modelled in differences[:5]:
                 print("  %s slack %.2f ps routed, %.2f ps model" % (name, routed, modelled))
-
-    # hold at the outputs
-    # The model keeps one clock to output delay, the latest, so its hold at an output is not
-    # the routed netlist's.
-    spread = [model[name][2] - design[name][2] for name in design
-              if design[name][0] == "output" and name in model and float("inf") not in (design[name][2], model[name][2])]
-    if spread:
-        note("%s model hold slack at the outputs differs from the routed netlist's by %+.1f to %+.1f ps, since "
-             "the model keeps only the latest clock to output delay" % (label, min(spread), max(spread)))
 
 
 def constraint_lines(path):

@@ -8,17 +8,20 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20 ? $value : "inf"}
 }
 
-# timing model, read alone so that any warning is its own
+# timing models, read alone so that any warning is their own: the latest delays for max
+# analysis, and the earliest for min analysis, as a parent reads them
 if {$role eq "model"} {
-  sta::redirect_string_begin
-  read_liberty $views/zumaia_mf_$tag.lib
-  foreach line [split [sta::redirect_string_end] \n] {
-    if {$line ne ""} {
-      puts "liberty\t$line"
+  foreach {flag suffix label} {-max "" liberty -min _min liberty_min} {
+    sta::redirect_string_begin
+    read_liberty $flag $views/zumaia_mf_$tag$suffix.lib
+    foreach line [split [sta::redirect_string_end] \n] {
+      if {$line ne ""} {
+        puts "$label\t$line"
+      }
     }
-  }
-  foreach pin [get_lib_pins zumaia_mf_$tag/zumaia_mf/*] {
-    puts "libpin\t[get_name $pin]\t[get_property $pin direction]"
+    foreach pin [get_lib_pins zumaia_mf_$tag$suffix/zumaia_mf/*] {
+      puts "libpin$suffix\t[get_name $pin]\t[get_property $pin direction]"
+    }
   }
 }
 

@@ -150,3 +150,97 @@ regsub {\n  nom_voltage[^\n]*\n} $text "&$maps" text
 set file [open $model w]
 puts -nonewline $file $text
 close $file
+
+# minimum delay model
+# write_timing_model keeps the latest arrival of each output arc, so its hold at the outputs is
+# optimistic. A second library, zumaia_mf_TAG_min.lib, is the same model with the delay tables of
+# each output arc moved earlier by the difference between the latest and the earliest arrival at
+# that output; a parent reads it with read_liberty -min. The arrivals are found without derates,
+# as write_timing_model finds them: from the clock's edge through the registers and macros of
+# each clock for the register outputs, and from each input for the combinational arcs, counted
+# from the input's own arrival, since its port delays cannot be unset. The transition tables stay
+# those of the latest path.
+unset_timing_derate
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_name $source] $clock
+  }
+}
+# arrivals {output edge} -> {latest earliest} at the outputs, in ps
+proc output_arrivals {from relative} {
+  set found {}
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      set ends [find_timing_paths -from $from -${edge}_to [all_outputs] -path_delay $side -unconstrained \
+                  -group_path_count 100000 -endpoint_path_count 1]
+      foreach end $ends {
+        set points [get_property $end points]
+        set arrival [get_property [lindex $points end] arrival]
+        if {$relative} {
+          set arrival [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+        }
+        dict lappend found [list [get_full_name [$end pin]] $edge] $arrival
+      }
+    }
+  }
+  return $found
+}
+set spans {}
+dict for {port clock} $clock_of {
+  dict set spans $port [output_arrivals [all_registers -clock_pins -clock $clock] 0]
+}
+set lines {}
+set pin ""
+set related ""
+set type ""
+set group ""
+set moved 0
+set largest 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\([\w]*\) \{} $line -> group]} {
+  } elseif {$group in {cell_rise cell_fall} && $type in {rising_edge combinational}
+            && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+    set edge [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+    if {$type eq "combinational" && ![dict exists $spans $related]} {
+      dict set spans $related [output_arrivals [get_ports $related] 1]
+    }
+    if {![dict exists $spans $related] || ![dict exists [dict get $spans $related] [list $pin $edge]]} {
+      puts stderr "views: no arrival at $pin ($edge) from $related for the minimum model"
+      exit 1
+    }
+    set arrivals [dict get [dict get $spans $related] [list $pin $edge]]
+    if {[llength $arrivals] != 2} {
+      puts stderr "views: [llength $arrivals] arrivals at $pin ($edge) from $related, where a latest and an earliest were expected"
+      exit 1
+    }
+    lassign $arrivals latest earliest
+    set shift [expr {$latest - $earliest}]
+    set largest [expr {max($largest, $shift)}]
+    set shifted {}
+    foreach value [split $values ,] {
+      lappend shifted [format %.5f [expr {[string trim $value] - $shift}]]
+    }
+    set line "$head[join $shifted ,]$tail"
+    incr moved
+    set group ""
+  }
+  lappend lines $line
+}
+set text [join $lines \n]
+if {![regsub "library \\(zumaia_mf_$tag\\)" $text "library (zumaia_mf_${tag}_min)" text]} {
+  puts stderr "views: no library group in $model"
+  exit 1
+}
+set file [open $views/zumaia_mf_${tag}_min.lib w]
+puts -nonewline $file $text
+close $file
+puts [format "views: minimum model with %d output delay tables moved, by up to %.1f ps" $moved $largest]

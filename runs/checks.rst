@@ -69,6 +69,11 @@ Each check that the project writes was run once on a damaged input and failed as
      - ``FAIL: SS clock to output of 169 ports (169 timed) within 5.0 ps of the routed netlist, largest 40.28 ps at
        s_reg_tready, 169 over``, and the same for setup and hold at the inputs, 9 failures in all; the views made again
        from the same database without the driving cell pass (largest 1.09 ps)
+   * - ``flow/check_views.py``, minimum model
+     - the FF views of run 19's database with the latest model copied in place of the minimum model
+     - ``FAIL: FF hold at the outputs, from the minimum model of 169 ports (169 timed) within 5.0 ps of the routed
+       netlist, largest 76.41 ps at s_reg_tready, 168 over``; with the minimum model written by ``flow/views_timing.tcl``
+       it passes (largest 1.08 ps)
    * - ``flow/path_report.tcl``
      - run 14's final database, whose stage constraints still held the widened reset exceptions
      - prints ``set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 909.0000`` among the exceptions on the reset

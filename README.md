@@ -54,6 +54,10 @@ models of 1.0 counted into every input arc and into the clock latency (up to 40 
 pins would have counted a driver twice. The read-back now times both sides with ideally driven pins, and fails on the
 views of 1.0. The layout is that of 1.0. Chip integration takes the views of 1.0.1 and `doc/integration.rst`.
 
+Since 1.0.1, `make views` also writes a minimum model at each corner (`zumaia_mf_ss_min.lib` and the others), with the
+earliest delays on the output arcs, for a parent's min analysis. The read-back checks hold at the outputs with it, within
+1.1 ps at every corner on run 19's database; no release run has built it yet.
+
 Release 1.0 is the commit tagged `v1.0`. Its run, run 17, was built from a clean clone, with two steps redone after fixes
 (`runs/run17.rst`); run 18 built the tagged commit in one pass and gave the same figures (`runs/run18.rst`).
 
@@ -64,7 +68,8 @@ findings SR-5 and SR-6, the hand-off views and their read-back, and every sign-o
 - Three mutants survive, each judged equivalent by reading the RTL and not by proof (see Known weaknesses).
 - 561 of 38,201 `rtl` compare points rest on 20,000 random cycles rather than a proof (run 19).
 - The SRAM views are typical only, so every path and figure through a macro is an estimate, and their GDS is empty.
-- The timing models' hold at the outputs is optimistic (see Known weaknesses).
+- The timing models' hold at the outputs is optimistic; the minimum models that correct it came after 1.0.1 (see Known
+  weaknesses).
 - The weaknesses below, thin timing slack among them.
 
 ## RTL freeze
@@ -95,9 +100,10 @@ from run 14 on). The specification's RTL freeze section gives the reason.
   and the kit give no fanout limit, and that net's slew is within the limit.
 - The SRAM timing views are typical only, so every path through a macro is an estimate, and their power is Liberty's plus
   the 2 mW of the specification. Their GDS views are empty.
-- The Liberty models' hold at the block's outputs keeps only the latest clock to output delay, since the timer's
-  `write_timing_model` writes no minimum, and is optimistic by up to 144 ps at SS and 76 ps at FF (run 19); the
-  integration notes say to take it from the netlist and SPEF.
+- The Liberty models of release 1.0.1 keep only the latest delay at each output, since the timer's `write_timing_model`
+  writes no minimum, so alone they are optimistic for hold at the outputs by up to 144 ps at SS and 76 ps at FF (run 19).
+  `make views` now also writes minimum models, which agree within 1.1 ps on run 19's database, but no release run has
+  built them yet. The minimum models keep the latest path's transition tables.
 - The synthesised netlist is about 85,000 cells against the plan's 50,000, mainly in the 24 hash lanes, the verify and the
   record FIFO, so the outline is 259.3 x 162.0 um rather than the plan's 224 x 140 um.
 
@@ -116,7 +122,7 @@ These scripts cover what the sign-off command does not judge. Each was seen to f
 | clock insertion delay, skew and clock-pin slew at the registers, port registers and SRAM clock pins, at SS, TT and FF | `flow/clock_report.tcl` | `make check-clocks` |
 | no control output unknown after reset, four-state simulation in Icarus | `tests/sim/reset_check.py` | `make check-reset` |
 | a pattern through every scan chain of the netlist, traced and simulated | `tests/sim/scan_shift.py` | `make check-scan` |
-| the hand-off views read back: LEF pins and layers, Liberty models against the routed netlist's port timing within 5 ps, netlist ports, standalone SDC | `flow/check_views.py` | `make check-views` |
+| the hand-off views read back: LEF pins and layers, Liberty models (latest and earliest) against the routed netlist's port timing within 5 ps, hold at the outputs included, netlist ports, standalone SDC | `flow/check_views.py` | `make check-views` |
 
 ## Layout of the repository
 
@@ -149,7 +155,7 @@ derived from the installed ASAP7 platform at build time by `flow/derive_platform
 | `make cts`, `make route`, `make gds` | clock tree and repair, routing, and the final database and GDS |
 | `make eco` | slew and capacitance repair on the routed database, in `build/flow/RUN_eco`, with its final report and GDS |
 | `make signoff` | the level from a clean checkout to GDS and its ECO, then the landing-point check, `signoff run --record` with every check, all project checks, the path report and the hand-off views (`flow/signoff_checks.sh`) |
-| `make views`, `make check-views` | the hand-off views of a run in `build/views/RUN` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode), and their read-back |
+| `make views`, `make check-views` | the hand-off views of a run in `build/views/RUN` (GDS, abstract LEF, Liberty at SS, TT and FF with a minimum model at each, netlists, SPEF, SDC by mode), and their read-back |
 | `make report-paths` | the exceptions and paths of the reset pins, the domain resets and the verify unit's clock gate enable, at SS and FF |
 | `make picture` | the layout picture from the ECO's final database and GDS |
 | `python3 model/gen_cases.py` | rewrites `tests/cases/` from the reference model |
