@@ -42,7 +42,8 @@ made them; runs 17, 18 and 19 have the same layout and the same sign-off figures
 
 `signoff/pending`, the list of open sign-off items, is empty. The design is implemented flat as one level, so flat
 timing across a hierarchy does not arise and no script of the project's covers it. `.ci/run` took 19.9 minutes on a
-clean clone with an empty HOME at fd064fb, against its aim of 20, and 21.4 minutes at 16f587c (tag `v1.0`), whose placement also moves the output drivers.
+clean clone with an empty HOME at fd064fb, against its aim of 20, 21.4 minutes at 16f587c (tag `v1.0`), whose placement also moves the output drivers, and 20.9 minutes (passed) in the
+CI run at 29e12c5.
 
 ## Releases
 
