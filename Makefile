@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_ENV = RESULTS=$(RESULTS) CORE_AREA="$(call ORFS_SETTING,CORE_AREA)" DIE_AREA="$(call ORFS_SETTING,DIE_AREA)" MACRO_PLACE_HALO="$(call ORFS_SETTING,MACRO_PLACE_HALO)" \
 	CORE_UTILIZATION_TARGET=$(call ORFS_SETTING,CORE_UTILIZATION_TARGET) CORE_ASPECT=$(call ORFS_SETTING,CORE_ASPECT)
 
-.PHONY: platform synth floorplan place cts route gds report-paths check-place check-grid check-stack check-targets check-clocks check-reset check-scan check-lattice clean test early eco signoff picture views check-views
+.PHONY: platform synth floorplan place cts route gds report-paths check-place check-grid check-stack check-targets check-clocks check-reset check-survivors check-scan check-lattice clean test early eco signoff picture views check-views
 
 platform: $(TECH_LEF)
 
@@ -104,6 +104,9 @@ picture:
 
 check-reset:
 	python3 tests/sim/reset_check.py --build build/sim/reset
+
+check-survivors:
+	python3 tests/equiv/survivors.py --build build/equiv/survivors
 
 check-scan:
 	python3 tests/sim/scan_shift.py $(RESULTS)/$(or $(STAGE),6_final).odb --build build/sim/$(RUN)

@@ -41,6 +41,7 @@ step stack make_check check-stack GDS="$results/6_final.gds"
 step thresholds make_check check-targets STAGE=6_final
 step clocks make_check check-clocks STAGE=6_final
 step reset make_check check-reset
+step survivors make_check check-survivors
 step scan make_check check-scan STAGE=6_final
 step paths make_check report-paths SPEF="$results/6_final.spef"
 

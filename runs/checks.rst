@@ -74,6 +74,11 @@ Each check that the project writes was run once on a damaged input and failed as
      - ``FAIL: FF hold at the outputs, from the minimum model of 169 ports (169 timed) within 5.0 ps of the routed
        netlist, largest 76.41 ps at s_reg_tready, 168 over``; with the minimum model written by ``flow/views_timing.tcl``
        it passes (largest 1.08 ps)
+   * - ``tests/equiv/survivors.py``
+     - a mutant that is not equivalent, given with ``--mutation``: the start condition of ``rtl/zm_control.v`` without
+       its ``idle`` term
+     - ``FAIL: given: not proved, 1 of 246 matched signals not proved equal``, exit 1; the survivor itself, the start
+       condition without its ``running`` term, is proved (246 of 246)
    * - ``flow/path_report.tcl``
      - run 14's final database, whose stage constraints still held the widened reset exceptions
      - prints ``set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 909.0000`` among the exceptions on the reset

@@ -66,7 +66,8 @@ Closed at 1.0.1: the reset change after freeze and its checks, the fixed outline
 findings SR-5 and SR-6, the hand-off views and their read-back, and every sign-off check. Open at 1.0.1:
 
 - `signoff/pending` is empty.
-- Three mutants survive, each judged equivalent by reading the RTL and not by proof (see Known weaknesses).
+- Three mutants survive, each judged equivalent by reading the RTL and not by proof (see Known weaknesses); since 1.0.1,
+  one of them is proved equivalent by `make check-survivors`.
 - 561 of 38,201 `rtl` compare points rest on 20,000 random cycles rather than a proof (run 19).
 - The SRAM views are typical only, so every path and figure through a macro is an estimate, and their GDS is empty.
 - The timing models' hold at the outputs is optimistic; the minimum models that correct it came after 1.0.1 (see Known
@@ -92,8 +93,14 @@ from run 14 on). The specification's RTL freeze section gives the reason.
   it did not touch. The cause is not found. The ECO then routes every net again from the global route's guides, which
   takes about an hour. Since run 12 the ECO has had nothing to repair.
 - The `rtl` comparison passes with 561 of 38,201 compare points resting on 20,000 random cycles rather than a proof (run 19, as in runs 17 and 18; 535 in run 16).
-- Three mutants survive the bench, each judged equivalent by reading the RTL, not by proof: the builder's clock enable on
-  the table hand-over, the record output's hold flag in its write count, and the `running` term of the start condition.
+- Three mutants survive the bench. `make check-survivors` (`tests/equiv/survivors.py`) tries to prove each equivalent to
+  its module with Yosys (registers matched by name, induction over eight cycles). The `running` term of the start
+  condition is proved: 246 matched signals equal. The other two rest on the behaviour of another unit, so their modules
+  alone cannot be proved, and they stay judged equivalent by reading the RTL: the record output's hold flag in its write
+  count (3 of 1,748 signals unproved; equal only if the verify never sends a close with nothing held), and the builder's
+  clock enable on the table hand-over (on a cycle model of the builder's clock gate, only the enable itself is unproved;
+  equal only if the prefetch unit raises a hand-over only while another term of the enable is set). No proof at the
+  scope of two units was tried.
 - The verify rule of review finding SR-1, which holds the request for superblock N+2 until N has verified its last hit,
   never acts: the record path's reservation stops the input before the verify can stall, and the bench counts 0
   requests held by it in every run. A mutant on it could only survive or be proved equivalent.
@@ -123,6 +130,7 @@ These scripts cover what the sign-off command does not judge. Each was seen to f
 | clock insertion delay, skew and clock-pin slew at the registers, port registers and SRAM clock pins, at SS, TT and FF | `flow/clock_report.tcl` | `make check-clocks` |
 | no control output unknown after reset, four-state simulation in Icarus | `tests/sim/reset_check.py` | `make check-reset` |
 | a pattern through every scan chain of the netlist, traced and simulated | `tests/sim/scan_shift.py` | `make check-scan` |
+| the surviving mutants proved equivalent where their module alone decides it (one of three; the others are reported open) | `tests/equiv/survivors.py` | `make check-survivors` |
 | the hand-off views read back: LEF pins and layers, Liberty models (latest and earliest) against the routed netlist's port timing within 5 ps, hold at the outputs included, netlist ports, standalone SDC | `flow/check_views.py` | `make check-views` |
 
 ## Layout of the repository
@@ -151,6 +159,7 @@ derived from the installed ASAP7 platform at build time by `flow/derive_platform
 | Command | What it does |
 |---|---|
 | `make test` | the test command: `signoff` lock, design, bench, coverage and mutant checks |
+| `make check-reset`, `make check-survivors` | the four-state reset simulation, and the equivalence proofs of the surviving mutants |
 | `make place` | technology derivation, synthesis, floorplan, power grid, placement and scan stitching, then the floorplan and grid checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make gds` | clock tree and repair, routing, and the final database and GDS |
