@@ -58,9 +58,9 @@ SURVIVORS = [
         "gated": {"instance": "zm_clock_gate clock_gate", "clock": "gclk", "root": "clk",
                   "enable": "clock_enable | test_enable"},
         "expect": "open",
-        "reason": "equal only if a hand-over bit, an input from the prefetch unit, comes only in a cycle in which another "
-                  "term of the enable is set; that is outside this module, so the module alone cannot be proved, and "
-                  "the one signal left unproved is the enable itself",
+        "reason": "every matched signal is proved equal so long as the enable is; the enable differs where a hand-over "
+                  "bit, an input from the prefetch unit, comes while no other term is set, and whether that happens or "
+                  "matters rests on the prefetch unit and the queues, outside what a proof of this module decides",
     },
 ]
 

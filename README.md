@@ -98,9 +98,10 @@ from run 14 on). The specification's RTL freeze section gives the reason.
   condition is proved: 246 matched signals equal. The other two rest on the behaviour of another unit, so their modules
   alone cannot be proved, and they stay judged equivalent by reading the RTL: the record output's hold flag in its write
   count (3 of 1,748 signals unproved; equal only if the verify never sends a close with nothing held), and the builder's
-  clock enable on the table hand-over (on a cycle model of the builder's clock gate, only the enable itself is unproved;
-  equal only if the prefetch unit raises a hand-over only while another term of the enable is set). No proof at the
-  scope of two units was tried.
+  clock enable on the table hand-over (on a cycle model of the builder's clock gate, every signal but the enable itself
+  is proved equal so long as the enable is; the enable differs where a hand-over from the prefetch unit comes while no
+  other term is set, and whether that happens or matters rests on units outside the builder). No proof at the scope of
+  two units was tried.
 - The verify rule of review finding SR-1, which holds the request for superblock N+2 until N has verified its last hit,
   never acts: the record path's reservation stops the input before the verify can stall, and the bench counts 0
   requests held by it in every run. A mutant on it could only survive or be proved equivalent.
