@@ -3,7 +3,8 @@ Zumaia-MF integration notes
 
 Zumaia-MF is delivered as a hard macro for ASAP7 with the metal stack cut to M1 to M7. The accelerator places four
 copies, one per compression pipeline. Each copy is the same layout and the same views, built by ``make views`` from the
-signed-off run of release 1.0.1, run 19, whose layout and sign-off figures are those of release 1.0 (run 17). Every
+signed-off run of release 1.1, run 22, whose layout and sign-off figures are those of releases 1.0 (run 17) and 1.0.1
+(run 19). Every
 figure in these notes names the run that made it. The ports, registers and resets are specified in the interface document, and the design in the specification.
 
 Views
@@ -28,7 +29,7 @@ ECO, and ``make check-views RUN=name`` reads them back. ``make signoff`` runs bo
        a session, with VDD and VSS as supply pins. Their output arcs hold the latest delays, for max analysis.
    * - ``zumaia_mf_ss_min.lib``, ``zumaia_mf_tt_min.lib``, ``zumaia_mf_ff_min.lib``
      - the same models with the earliest delays on the output arcs, for min analysis: a parent reads the pair of a
-       corner with ``read_liberty -max`` and ``read_liberty -min``. Written by ``make views`` since release 1.0.1.
+       corner with ``read_liberty -max`` and ``read_liberty -min``. Written by ``make views`` since release 1.1.
    * - ``zumaia_mf.v``, ``zumaia_mf_pg.v``
      - the routed netlist without fill, tap and decap cells, and the whole netlist with supply pins
    * - ``zumaia_mf.spef``
@@ -39,14 +40,15 @@ ECO, and ``make check-views RUN=name`` reads them back. ``make signoff`` runs bo
        block's mean clock arrival, in place of the project's sign-off helper.
 
 The models were checked against the routed netlist at each corner (``make check-views``), both sides with ideally
-driven pins. Setup and hold at the inputs and clock to output agree within 5 ps (largest 1.1 ps, run 19). The models carry
+driven pins. Setup and hold at the inputs and clock to output agree within 5 ps (largest 1.1 ps, run 22). The models carry
 no on-chip variation. The timer's ``write_timing_model`` keeps only the latest arrival at each output, so the models of
 release 1.0.1 alone are optimistic for hold at the outputs, by up to 144 ps at SS and 76 ps at FF (run 19); for them,
 hold at the block's outputs must be taken from the netlist and SPEF. The minimum models correct this: each output arc's
 delay table is moved earlier by the difference between the latest and the earliest arrival at that output, found in the
 same timing session. Read as a pair, they give hold at the outputs within 5 ps of the routed netlist at every corner
-(largest 1.1 ps, views of run 19's database made after release 1.0.1). Their transition tables are those of the latest
-path. The models are made without the ``BUFx4_ASAP7_75t_R`` that the block's constraints put on every
+(largest 1.08 ps, run 22). Their transition tables are those of the latest path, which at the outputs differ from the
+earliest slew by at most 0.35 ps at SS and 0.13 ps at FF (run 21, measured by hand in one OpenSTA session at each corner,
+not a project check). The models are made without the ``BUFx4_ASAP7_75t_R`` that the block's constraints put on every
 input, so the parent times its own drivers into the pins once. The models of release 1.0 included that driver in every
 input arc and in the clock latency: against ideally driven pins they were up to 40 ps off at SS (clock to output of
 ``s_reg_tready``), where this document had said about 3 ps. The reset pins appear as ordinary clocked inputs.
@@ -56,7 +58,7 @@ Outline and pins
 
 The block is a rectangle of 263.574 x 166.320 um (43,838 um\ :sup:`2`), fixed at RTL freeze, with the core inset by
 2.16 um on every side. It is placed in R0 or MX. MY and R180 would put the data input on the east edge, against the data
-flow of the pipeline, and are not supported. The pins below are those of run 19 (as in run 17), counted from the block's lower left
+flow of the pipeline, and are not supported. The pins below are those of run 22 (as in runs 17 and 19), counted from the block's lower left
 corner.
 
 .. list-table::
@@ -107,10 +109,10 @@ straps every 9.984 um across the whole core height. The chip's supply must land 
 that the sign-off IR analysis was fed at, which is listed in ``signoff/zumaia_mf.toml``: VDD at x = 7.295 + 39.936 i
 (i = 0 to 6), VSS at x = 26.647 + 39.936 i (i = 0 to 5), both at y = 23.256, 63.192, 103.128 and 143.064 um. The
 lattice rows lie symmetrically about the block's mid-height, so a copy placed in MX lands on the same points. The static
-drop of 2.07% on VDD and 2.16% on VSS (run 19) was computed with sources at exactly these points. The project's limit of 3% applies to the block
+drop of 2.07% on VDD and 2.16% on VSS (run 22) was computed with sources at exactly these points. The project's limit of 3% applies to the block
 alone, so the chip's own grid drop must be budgeted on top of it.
 
-The block uses every layer from M1 to M7. M6 and M7 carry its power grid (13.4% and 13.5% of the tracks, run 19) and the
+The block uses every layer from M1 to M7. M6 and M7 carry its power grid (13.4% and 13.5% of the tracks, run 22) and the
 wide buses between the macros and the logic, and M7 is the top of the stack, so no chip signal can be routed across the
 block. Chip routing goes around it, in channels between the copies.
 
@@ -180,7 +182,7 @@ Power
 -----
 
 The power of one copy is 59.65 mW at TT on the bench's workload run, which streams superblocks at one beat a cycle with
-records sent as they come (run 19). The macros are counted at their Liberty power plus 2 mW each.
+records sent as they come (run 22). The macros are counted at their Liberty power plus 2 mW each.
 
 Caveats
 -------

@@ -6,39 +6,40 @@ that followed that one by two superblocks in the stored stream. While the superb
 the prefetched region finds byte-exact matches, which leave the block as records. The block is flat RTL for ASAP7 with the
 metal stack cut to M1 to M7, at 1.1 GHz, with ten SRAM macros.
 
-![Layout of run 19](runs/layout.png)
+![Layout of run 22](runs/layout.png)
 
-The picture is drawn by `make picture` from run 19's final database and GDS, byte for byte as from run 17: the ten
+The picture is drawn by `make picture` from run 22's final database and GDS, byte for byte as from runs 17 and 19: the ten
 macros outlined and named, the placed logic cells, the M5 to M7 grid faintly beneath, and the pin groups coloured by
 edge.
 
 ## Status
 
-Release 1.0.1 is **signed off** (tag `v1.0.1`). Its run, run 19, was built by `make signoff RUN=run19 THREADS=8` in a
-clean clone in one pass and gave SIGNOFF PASS there and, with the lock compared, in the project's checkout. Every project
-check passed, and the hand-off views were written and read back (`runs/run19.rst`). Release 1.0 (tag `v1.0`, run 17)
-was confirmed in one pass at its tag by run 18, with every figure equal (`runs/run18.rst`). Figures name the run that
-made them; runs 17, 18 and 19 have the same layout and the same sign-off figures.
+Release 1.1 is **signed off** (tag `v1.1`, the commit that records run 22). Its run, run 22, was built by
+`make signoff RUN=run22 THREADS=8` in a clean clone at a0b8935 in one pass and gave SIGNOFF PASS there and, with the lock
+compared, in the project's checkout. Every project check passed, and the hand-off views, with a minimum timing model at
+each corner, were written and read back (`runs/run22.rst`). Release 1.0.1 (tag `v1.0.1`, a908742, run 19) was confirmed
+in one pass at its tag by run 20, and release 1.0 (tag `v1.0`, 16f587c, run 17) by run 18, each with every figure equal.
+Figures name the run that made them; runs 17 to 22 have the same layout and the same sign-off figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +16.5 ps, hold +13.7 ps, shift mode setup +4,885 ps | run 19, `signoff` slack |
-| Slew | 320 ps | 255.8 ps at worst (SS) | run 19, `signoff` electrical |
+| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +16.5 ps, hold +13.7 ps, shift mode setup +4,885 ps | run 22, `signoff` slack |
+| Slew | 320 ps | 255.8 ps at worst (SS) | run 22, `signoff` electrical |
 | Throughput | 8 bytes a cycle, at most 1,024 cycles a superblock | 1,024 cycles a superblock over 16 full superblocks back to back | bench `workload` |
 | Selector | request within 128 cycles | 83 cycles, the request sampled at the 83rd edge after the last beat | bench `workload` |
 | Probe bound | result within 5 cycles of the beat | asserted in the RTL, no failure | all bench runs |
-| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 84,759 cells at `SKETCH_K` = 6 after synthesis, 95,736 routed | run 19 |
-| Outline | 1.6 : 1, 56% utilisation, fixed at RTL freeze | die 263.574 x 166.320 um (43,838 um², the goal), core 259.254 x 162.000 um, 56.05% | run 19, `make check-place`, `signoff` goals |
-| Pin edges, macro orientation | as planned | signal pins on their edges, 10 macros in R0 or MY | run 19, `make check-place` |
-| Scan | 16 chains, 15 on `clk` and one on `pclk` | every one of 12,147 flip-flops on a chain, pattern through every chain of the final netlist | run 19, `make check-scan` |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run 19, `make check-stack` |
-| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | run 19, `make check-grid` |
-| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.07% (VDD), 2.16% (VSS), fed at the M7 landing lattice | run 19, `signoff` ir |
-| SLVT share | at most 25% of cells | 1,061 of 95,736 cells (1.11%) | run 19, `make check-targets` |
-| Clock tree | no number in the specification | port registers at 411 ps mean at SS, port skew 32.2 ps | run 19, `signoff` clocks |
-| Power | no number in the specification | 59.65 mW on the workload at TT | run 19, `signoff` power |
-| Coverage | 90% lines and branches | 99.91% lines, 99.64% branches | run 19, `signoff` coverage |
-| Mutants | signoff bars | 28 of 30 and 19 of 20 caught | run 19, `signoff` mutants |
+| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 84,759 cells at `SKETCH_K` = 6 after synthesis, 95,736 routed | run 22 |
+| Outline | 1.6 : 1, 56% utilisation, fixed at RTL freeze | die 263.574 x 166.320 um (43,838 um², the goal), core 259.254 x 162.000 um, 56.05% | run 22, `make check-place`, `signoff` goals |
+| Pin edges, macro orientation | as planned | signal pins on their edges, 10 macros in R0 or MY | run 22, `make check-place` |
+| Scan | 16 chains, 15 on `clk` and one on `pclk` | every one of 12,147 flip-flops on a chain, pattern through every chain of the final netlist | run 22, `make check-scan` |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run 22, `make check-stack` |
+| Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | run 22, `make check-grid` |
+| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.07% (VDD), 2.16% (VSS), fed at the M7 landing lattice | run 22, `signoff` ir |
+| SLVT share | at most 25% of cells | 1,061 of 95,736 cells (1.11%) | run 22, `make check-targets` |
+| Clock tree | no number in the specification | port registers at 411 ps mean at SS, port skew 32.2 ps | run 22, `signoff` clocks |
+| Power | no number in the specification | 59.65 mW on the workload at TT | run 22, `signoff` power |
+| Coverage | 90% lines and branches | 99.91% lines, 99.64% branches | run 22, `signoff` coverage |
+| Mutants | signoff bars | 28 of 30 and 19 of 20 caught | run 22, `signoff` mutants |
 
 `signoff/pending`, the list of open sign-off items, is empty. The design is implemented flat as one level, so flat
 timing across a hierarchy does not arise and no script of the project's covers it. `.ci/run` took 19.9 minutes on a
@@ -47,31 +48,41 @@ CI run at 29e12c5.
 
 ## Releases
 
-Release 1.0.1 is the commit tagged `v1.0.1`, built in one pass by run 19 from a clean clone with
-`make signoff RUN=run19 THREADS=8`: the derived platform, synthesis, the floorplan, placement, the clock tree, routing,
+Release 1.1 is the commit tagged `v1.1`, the one that records run 22; run 22 was built in one pass from a clean clone at
+a0b8935, which differs from it only in the README, the integration notes and the run records, with
+`make signoff RUN=run22 THREADS=8`: the derived platform, synthesis, the floorplan, placement, the clock tree, routing,
 the ECO and the GDS, then the sign-off, every project check and the hand-off views (`make views`, `make check-views`).
-Its one change from 1.0 is in the views: the timing models are written without the constraints' driving cell, which the
-models of 1.0 counted into every input arc and into the clock latency (up to 40 ps at SS), so that a parent driving the
-pins would have counted a driver twice. The read-back now times both sides with ideally driven pins, and fails on the
-views of 1.0. The layout is that of 1.0. Chip integration takes the views of 1.0.1 and `doc/integration.rst`.
+Its changes from 1.0.1 are in the views and the project checks; the layout is that of 1.0:
 
-Since 1.0.1, `make views` also writes a minimum model at each corner (`zumaia_mf_ss_min.lib` and the others), with the
-earliest delays on the output arcs, for a parent's min analysis. The read-back checks hold at the outputs with it, within
-1.1 ps at every corner on run 19's database; no release run has built it yet.
+- `make views` writes a minimum model at each corner (`zumaia_mf_ss_min.lib` and the others), with the earliest delays
+  on the output arcs, for a parent's min analysis. Read with the latest model as a pair, it gives hold at the outputs
+  within 1.05, 1.06 and 1.08 ps of the routed netlist at SS, TT and FF (run 22); the models of 1.0.1 alone were up to
+  144 ps optimistic there.
+- `make check-survivors` proves one of the three surviving mutants equivalent to its module, and reports the other two
+  as open (see Known weaknesses). `make signoff` and CI run it.
 
-Release 1.0 is the commit tagged `v1.0`. Its run, run 17, was built from a clean clone, with two steps redone after fixes
-(`runs/run17.rst`); run 18 built the tagged commit in one pass and gave the same figures (`runs/run18.rst`).
+Chip integration takes the views of 1.1 and `doc/integration.rst`.
 
-Closed at 1.0.1: the reset change after freeze and its checks, the fixed outline and its die-area goal, the review
-findings SR-5 and SR-6, the hand-off views and their read-back, and every sign-off check. Open at 1.0.1:
+Release 1.0.1 is the commit tagged `v1.0.1` (a908742), built in one pass by run 19 at 53ab123 and again at the tag by
+run 20. Its one change from 1.0 is in the views: the timing models are written without the constraints' driving cell,
+which the models of 1.0 counted into every input arc and into the clock latency (up to 40 ps at SS), so that a parent
+driving the pins would have counted a driver twice. The read-back times both sides with ideally driven pins, and fails
+on the views of 1.0.
+
+Release 1.0 is the commit tagged `v1.0` (16f587c). Its run, run 17, was built from a clean clone, with two steps redone
+after fixes (`runs/run17.rst`); run 18 built the tagged commit in one pass and gave the same figures (`runs/run18.rst`).
+
+Closed at 1.1: the reset change after freeze and its checks, the fixed outline and its die-area goal, the review
+findings SR-5 and SR-6, the hand-off views and their read-back, hold at the outputs in the timing models, and every
+sign-off check. Open at 1.1:
 
 - `signoff/pending` is empty.
-- Three mutants survive, each judged equivalent by reading the RTL and not by proof (see Known weaknesses); since 1.0.1,
-  one of them is proved equivalent by `make check-survivors`.
-- 561 of 38,201 `rtl` compare points rest on 20,000 random cycles rather than a proof (run 19).
+- Three mutants survive the bench. One is proved equivalent to its module by `make check-survivors`; the other two rest
+  on another unit's behaviour and are judged equivalent by reading the RTL, not by proof (see Known weaknesses).
+- 561 of 38,201 `rtl` compare points rest on 20,000 random cycles rather than a proof (run 22).
 - The SRAM views are typical only, so every path and figure through a macro is an estimate, and their GDS is empty.
-- The timing models' hold at the outputs is optimistic; the minimum models that correct it came after 1.0.1 (see Known
-  weaknesses).
+- The minimum models keep the latest path's transition tables (at most 0.35 ps from the earliest at the outputs, run
+  21, measured by hand).
 - The weaknesses below, thin timing slack among them.
 
 ## RTL freeze
@@ -83,7 +94,7 @@ from run 14 on). The specification's RTL freeze section gives the reason.
 
 ## Known weaknesses
 
-- The setup slack at SS (+16.5 ps, run 19) and the hold slack at FF (+13.7 ps) leave little room. The two clock trees, of the
+- The setup slack at SS (+16.5 ps, run 22) and the hold slack at FF (+13.7 ps) leave little room. The two clock trees, of the
   clock gates and of the ungated registers, part at the pin, so paths between them carry the full on-chip variation of
   both clock paths. A trunk common to both would return 10 to 20 ps on them; it was not tried (`runs/run16.rst`).
 - The flow's timing repair swapped clock buffers to SLVT in run 15, which moved the gated branches by about 50 ps. The
@@ -92,7 +103,7 @@ from run 14 on). The specification's RTL freeze section gives the reason.
 - The ECO's incremental routing has stopped on a pin without an access point (DRT-1231) on runs 10 and 11, on flops that
   it did not touch. The cause is not found. The ECO then routes every net again from the global route's guides, which
   takes about an hour. Since run 12 the ECO has had nothing to repair.
-- The `rtl` comparison passes with 561 of 38,201 compare points resting on 20,000 random cycles rather than a proof (run 19, as in runs 17 and 18; 535 in run 16).
+- The `rtl` comparison passes with 561 of 38,201 compare points resting on 20,000 random cycles rather than a proof (run 22, as in runs 17 to 21; 535 in run 16).
 - Three mutants survive the bench. `make check-survivors` (`tests/equiv/survivors.py`) tries to prove each equivalent to
   its module with Yosys (registers matched by name, induction over eight cycles). The `running` term of the start
   condition is proved: 246 matched signals equal. The other two rest on the behaviour of another unit, so their modules
@@ -109,10 +120,11 @@ from run 14 on). The specification's RTL freeze section gives the reason.
   and the kit give no fanout limit, and that net's slew is within the limit.
 - The SRAM timing views are typical only, so every path through a macro is an estimate, and their power is Liberty's plus
   the 2 mW of the specification. Their GDS views are empty.
-- The Liberty models of release 1.0.1 keep only the latest delay at each output, since the timer's `write_timing_model`
-  writes no minimum, so alone they are optimistic for hold at the outputs by up to 144 ps at SS and 76 ps at FF (run 19).
-  `make views` now also writes minimum models, which agree within 1.1 ps on run 19's database, but no release run has
-  built them yet. The minimum models keep the latest path's transition tables.
+- The timer's `write_timing_model` writes only the latest delay at each output, so the latest models alone are
+  optimistic for hold at the outputs by up to 144 ps at SS and 76 ps at FF (run 19). Since release 1.1 each corner also
+  has a minimum model, whose output arcs are moved to the earliest arrival found in the same timing session; it keeps
+  the latest path's transition tables, which differ from the earliest slew at the outputs by at most 0.35 ps at SS and
+  0.13 ps at FF (run 21, one OpenSTA session by hand, not a project check).
 - The synthesised netlist is about 85,000 cells against the plan's 50,000, mainly in the 24 hash lanes, the verify and the
   record FIFO, so the outline is 259.3 x 162.0 um rather than the plan's 224 x 140 um.
 
