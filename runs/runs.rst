@@ -232,4 +232,16 @@ area over the core.
      - 84,759
      - 56.05% at the floorplan (95,736 cells routed)
 
-Records: ``run22.rst`` (release 1.1), ``run21.rst`` (the minimum models), ``run20.rst`` (release 1.0.1 in one pass), ``run19.rst`` (release 1.0.1), ``run18.rst`` (release 1.0 in one pass), ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).
+   * - 23
+     - 980f1ca (tag ``v1.1``)
+     - ``make signoff`` from a clean checkout in one pass, SIGNOFF PASS, every project check and the views; figures equal
+       to run 22's
+     - +16.5
+     - 0
+     - +13.7
+     - 0 (global routing)
+     - 0 router markers, 0 DRC deck markers beyond the stock blocks'
+     - 84,759
+     - 56.05% at the floorplan (95,736 cells routed)
+
+Records: ``run23.rst`` (release 1.1 in one pass), ``run22.rst`` (release 1.1), ``run21.rst`` (the minimum models), ``run20.rst`` (release 1.0.1 in one pass), ``run19.rst`` (release 1.0.1), ``run18.rst`` (release 1.0 in one pass), ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).

@@ -14,12 +14,13 @@ edge.
 
 ## Status
 
-Release 1.1 is **signed off** (tag `v1.1`, the commit that records run 22). Its run, run 22, was built by
+Release 1.1 is **signed off** (tag `v1.1`, 980f1ca, the commit that records run 22). Its run, run 22, was built by
 `make signoff RUN=run22 THREADS=8` in a clean clone at a0b8935 in one pass and gave SIGNOFF PASS there and, with the lock
 compared, in the project's checkout. Every project check passed, and the hand-off views, with a minimum timing model at
-each corner, were written and read back (`runs/run22.rst`). Release 1.0.1 (tag `v1.0.1`, a908742, run 19) was confirmed
+each corner, were written and read back (`runs/run22.rst`). Run 23 built the tagged commit again in one pass with every
+figure equal (`runs/run23.rst`). Release 1.0.1 (tag `v1.0.1`, a908742, run 19) was confirmed
 in one pass at its tag by run 20, and release 1.0 (tag `v1.0`, 16f587c, run 17) by run 18, each with every figure equal.
-Figures name the run that made them; runs 17 to 22 have the same layout and the same sign-off figures.
+Figures name the run that made them; runs 17 to 23 have the same layout and the same sign-off figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -49,7 +50,7 @@ flow run at 8 threads.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`, the one that records run 22; run 22 was built in one pass from a clean clone at
+Release 1.1 is the commit tagged `v1.1` (980f1ca), the one that records run 22; run 22 was built in one pass from a clean clone at
 a0b8935, which differs from it only in the README, the integration notes and the run records, with
 `make signoff RUN=run22 THREADS=8`: the derived platform, synthesis, the floorplan, placement, the clock tree, routing,
 the ECO and the GDS, then the sign-off, every project check and the hand-off views (`make views`, `make check-views`).
