@@ -22,7 +22,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_ENV = RESULTS=$(RESULTS) CORE_AREA="$(call ORFS_SETTING,CORE_AREA)" DIE_AREA="$(call ORFS_SETTING,DIE_AREA)" MACRO_PLACE_HALO="$(call ORFS_SETTING,MACRO_PLACE_HALO)" \
 	CORE_UTILIZATION_TARGET=$(call ORFS_SETTING,CORE_UTILIZATION_TARGET) CORE_ASPECT=$(call ORFS_SETTING,CORE_ASPECT)
 
-.PHONY: platform synth floorplan place cts route gds report-paths check-place check-grid check-stack check-targets check-clocks check-reset check-survivors check-scan check-lattice clean test early eco signoff picture views check-views
+.PHONY: platform synth floorplan place cts route gds report-paths check-place check-grid check-stack check-targets check-clocks check-reset check-survivors check-scan check-lattice clean test early eco signoff picture views check-views power-report
 
 platform: $(TECH_LEF)
 
@@ -185,3 +185,13 @@ test:
 # constraints and taps on the placed database
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/zumaia_mf.toml --early $(RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/early
+
+# power by group at the typical corner, with the activity of the workload on the stage's own netlist
+POWER_FROM ?= $(RESULTS)
+POWER_STAGE = $(or $(STAGE),6_final)
+POWER_BUILD = build/power/$(RUN)_$(POWER_STAGE)
+
+power-report:
+	$(PYTHON_EXE) flow/power_activity.py $(POWER_FROM)/$(POWER_STAGE).odb --build $(POWER_BUILD) --jobs $(THREADS)
+	RESULTS=$(POWER_FROM) STAGE=$(POWER_STAGE) SPEF=$(SPEF) SAIF=$(POWER_BUILD)/activity.saif PLATFORM_DIR=$(PLATFORM_OUT) \
+		OUT=build/power/$(RUN)_$(POWER_STAGE).txt $(OPENROAD) flow/power_report.tcl
