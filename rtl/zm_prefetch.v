@@ -71,8 +71,8 @@ module zm_prefetch (
     reg [1:0] rx_id;
     reg [127:0] rx_data;
 
-    // Both handshakes are masked with rst_n as well, so that no transfer is taken in the first
-    // cycle of an asynchronously asserted reset.
+    // Both handshakes are masked with rst_n as well. The domain reset rises from a register and
+    // clears the valid registers only at the next edge, so no transfer is taken in its first cycle.
     assign m_pf_valid = request_valid & rst_n;
     assign s_reg_tready = ready_out & rst_n;
 

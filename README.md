@@ -43,10 +43,8 @@ Figures name the run that made them; runs 17 to 23 have the same layout and the 
 | Mutants | signoff bars | 28 of 30 and 19 of 20 caught | run 22, `signoff` mutants |
 
 `signoff/pending`, the list of open sign-off items, is empty. The design is implemented flat as one level, so flat
-timing across a hierarchy does not arise and no script of the project's covers it. `.ci/run` took 19.9 minutes on a
-clean clone with an empty HOME at fd064fb, against its aim of 20, 21.4 minutes at 16f587c (tag `v1.0`), whose placement also moves the output drivers, 20.9 minutes (passed) in the
-CI run at 29e12c5, and 15.8 minutes (passed) at 980f1ca (tag `v1.1`) on a clean clone with an empty HOME, beside one
-flow run at 8 threads.
+timing across a hierarchy does not arise and no script of the project's covers it. `.ci/run` passed in 20.5 minutes in the CI run of
+e1493be, the latest measured.
 
 ## Releases
 
