@@ -34,7 +34,7 @@ $(TECH_LEF): flow/derive_platform.py
 # beside that copy.
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(TECH_LEF) $(wildcard rtl/*.v) constraints/func.sdc constraints/reset_pins.sdc flow/config.mk flow/synth_memories.tcl
+$(RESULTS)/1_synth.odb: $(TECH_LEF) $(wildcard rtl/*.v) constraints/func.sdc constraints/reset_pins.sdc flow/config.mk flow/synth_memories.tcl flow/synth_gated.tcl flow/clock_gating.tcl
 	mkdir -p $(RESULTS)
 	cp constraints/reset_pins.sdc $(RESULTS)/reset_pins.sdc
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -42,7 +42,7 @@ $(RESULTS)/1_synth.odb: $(TECH_LEF) $(wildcard rtl/*.v) constraints/func.sdc con
 # floorplan, macros, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/scan_swap.tcl flow/clock_gate_merge.tcl flow/macro_place.tcl flow/pdn.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
 # placement and its checks
@@ -56,12 +56,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pins.tcl flow/scan_stitc
 # clock tree, routing and GDS
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_dont_touch.tcl constraints/func.sdc constraints/reset_pins.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_setup.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/clock_dont_touch.tcl constraints/func.sdc constraints/reset_pins.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/fanout.tcl flow/clock_dont_touch.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/remove_idle_buffers.tcl flow/fanout.tcl flow/clock_dont_touch.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
 
 gds: $(RESULTS)/6_final.gds

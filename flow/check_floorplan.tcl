@@ -65,7 +65,9 @@ foreach {name box} [list CORE_AREA [$placed getCoreArea] DIE_AREA [$placed getDi
 }
 set target [expr {100.0 * $::env(CORE_UTILIZATION_TARGET)}]
 set start [utilisation $floorplan 0]
-check [expr {abs($start - $target) <= 1.0}] [format "utilisation %.2f%% in the fixed outline (target %.0f%% within 1 point)" $start $target]
+# The outline was sized for the target at RTL freeze. The clock gates of release 1.2 took the
+# enable multiplexers out of the netlist, so a later netlist may fill it less, never more.
+check [expr {$start <= $target + 1.0 && $start >= $target - 5.0}] [format "utilisation %.2f%% in the fixed outline (target %.0f%%, at most 1 point over and 5 under)" $start $target]
 set final [utilisation $placed]
 check [expr {$final <= 68.0}] [format "placed utilisation %.2f%% with taps (at most 68%%)" $final]
 set aspect [expr {double([$core dx]) / [$core dy]}]

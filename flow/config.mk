@@ -20,6 +20,12 @@ export SDC_FILE = constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = flow/synth_memories.tcl
+# Registers with a common enable share a clock gate. Eight is the smallest group: an ICGx1
+# costs about 1.3 flip-flops' clock-pin energy each cycle, which eight registers repay when
+# idle a sixth of the time, and smaller groups would add branches to the tree for little.
+export SYNTH_SCRIPT = flow/synth_gated.tcl
+export CLOCK_GATING_TCL = flow/clock_gating.tcl
+export CLOCK_GATE_MIN_REGISTERS = 8
 # The kit's adder map builds ripple chains of half adders, which missed the clock by a third of
 # a period in the event counters. Without it, yosys maps adders to its carry-lookahead form.
 export ADDER_MAP_FILE =
@@ -52,6 +58,10 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 
 # clock tree
 export PRE_CTS_TCL = flow/cts_setup.tcl
+# CLOCK_TRUNK = 1 builds the main clock on an H-tree trunk of our own (flow/clock_trunk.tcl)
+# in place of the builder's tree. Run 24 tried it at the tree stage only: 84 ps less port latency
+# than the builder's tree, but its gates took the clock early and their enables missed setup.
+export CLOCK_TRUNK ?= 0
 export POST_CTS_TCL = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(abspath constraints/func.sdc)

@@ -16,6 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+source flow/scan_restitch.tcl
 source $::env(FUNC_SDC)
 source flow/fanout.tcl
 source flow/clock_dont_touch.tcl

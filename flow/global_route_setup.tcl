@@ -1,2 +1,3 @@
+source flow/remove_idle_buffers.tcl
 source flow/fanout.tcl
 source flow/clock_dont_touch.tcl

@@ -445,8 +445,6 @@ foreach inst [dict get $members hold_buffers] {
 
 set kind_table [dict create]
 set branch_table [dict create]
-set launch_names {}
-set capture_names {}
 set unknown_paths 0
 foreach chain $chains {
   lassign $chain first buffers ends ports
@@ -475,8 +473,6 @@ foreach chain $chains {
     set launch [branch_of [get_property $path startpoint]]
     set capture [branch_of [get_property $path endpoint]]
   }
-  lappend launch_names $launch
-  lappend capture_names $capture
   tally branch_table [list $launch $capture] $size
 }
 
@@ -491,24 +487,38 @@ foreach kind {"flop D" "flop SI" "flop SE" "output port" "SRAM pin" other mixed}
   out [format "%-14s %8d %8d" $kind $chain_count $buffer_count]
 }
 out ""
-out "worst hold path of each chain, launch branch x capture branch (chains/buffers)"
-set launch_names [lsort -unique $launch_names]
-set capture_names [lsort -unique $capture_names]
-set width [expr {max(12, [tcl::mathfunc::max 0 {*}[lmap name [concat $launch_names $capture_names] {string length $name}]])}]
-if {[llength $chains] > 0} {
-  out [format "%-*s %s" $width launch [join [lmap name $capture_names {format "%*s" $width $name}] " "]]
-  foreach launch $launch_names {
-    set cells {}
-    foreach capture $capture_names {
-      set entry [expr {[dict exists $branch_table [list $launch $capture]] ? [dict get $branch_table [list $launch $capture]] : {0 0}}]
-      lappend cells [format "%*s" $width [join $entry /]]
-    }
-    out [format "%-*s %s" $width $launch [join $cells " "]]
+out "worst hold path of each chain, by the clock branches of launch and capture"
+out [format "%-22s %8s %8s" "branches" chains buffers]
+set relation_table [dict create]
+dict for {key entry} $branch_table {
+  lassign $key launch capture
+  if {$launch eq "no path"} {
+    set relation "no path"
+  } elseif {$launch eq "port"} {
+    set relation "from a port"
+  } elseif {$capture eq "port"} {
+    set relation "to a port"
+  } elseif {$launch eq $capture} {
+    set relation [expr {$launch eq "root" ? "ungated to ungated" : "within one gate"}]
+  } elseif {$launch eq "root"} {
+    set relation "ungated to gated"
+  } elseif {$capture eq "root"} {
+    set relation "gated to ungated"
+  } else {
+    set relation "gate to another gate"
   }
+  lassign $entry chain_count buffer_count
+  lassign [expr {[dict exists $relation_table $relation] ? [dict get $relation_table $relation] : {0 0}}] chains_before buffers_before
+  dict set relation_table $relation [list [expr {$chains_before + $chain_count}] [expr {$buffers_before + $buffer_count}]]
+}
+foreach relation {"ungated to ungated" "within one gate" "ungated to gated" "gated to ungated" "gate to another gate" "from a port" "to a port" "no path"} {
+  if {![dict exists $relation_table $relation]} continue
+  lassign [dict get $relation_table $relation] chain_count buffer_count
+  out [format "%-22s %8d %8d" $relation $chain_count $buffer_count]
 }
 if {$unknown_paths > 0} {
   out "$unknown_paths chains have no timed hold path."
 }
-out "Branches are named by the clock gate above the register, root for ungated clocks, port for ports."
+out "A branch is the clock gate above the register, if any."
 close $report
 puts "power report: $report_path and $table_path"

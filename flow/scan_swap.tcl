@@ -40,6 +40,47 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops replaced by scan flops, [llength $kept] left as they are"
+
+# inferred clock gates
+# Synthesis ties their test enables low. They take scan_en like the units' own gates, so that a
+# shift clocks every flop.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set driver NULL
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    utl::error FLW 502 "scan swap: the test enable of [$inst getName] is neither scan_en nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  dict set ties [$driver getName] $driver
+  incr joined
+}
+
+# tie cells left without a load
+foreach {name tie} $ties {
+  set net [[$tie findITerm L] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $joined inferred clock gates joined to scan_en"
 foreach name $kept {
   puts "scan swap: kept $name"
 }
@@ -52,3 +93,5 @@ foreach port {rst_n presetn} {
   unset_path_exceptions -hold -from [get_ports $port]
 }
 source [file join [file dirname $::env(FUNC_SDC)] reset_pins.sdc]
+
+source flow/clock_gate_merge.tcl

@@ -20,6 +20,12 @@ gds = "build/flow/$run/results/asap7/zumaia_mf/base/6_final.gds"
 sources.VDD = [["M7", 7.295, 23.256], ["M7", 7.295, 63.192], ["M7", 7.295, 103.128], ["M7", 7.295, 143.064], ["M7", 47.231, 23.256], ["M7", 47.231, 63.192], ["M7", 47.231, 103.128], ["M7", 47.231, 143.064], ["M7", 87.167, 23.256], ["M7", 87.167, 63.192], ["M7", 87.167, 103.128], ["M7", 87.167, 143.064], ["M7", 127.103, 23.256], ["M7", 127.103, 63.192], ["M7", 127.103, 103.128], ["M7", 127.103, 143.064], ["M7", 167.039, 23.256], ["M7", 167.039, 63.192], ["M7", 167.039, 103.128], ["M7", 167.039, 143.064], ["M7", 206.975, 23.256], ["M7", 206.975, 63.192], ["M7", 206.975, 103.128], ["M7", 206.975, 143.064], ["M7", 246.911, 23.256], ["M7", 246.911, 63.192], ["M7", 246.911, 103.128], ["M7", 246.911, 143.064]]
 sources.VSS = [["M7", 26.647, 23.256], ["M7", 26.647, 63.192], ["M7", 26.647, 103.128], ["M7", 26.647, 143.064], ["M7", 66.583, 23.256], ["M7", 66.583, 63.192], ["M7", 66.583, 103.128], ["M7", 66.583, 143.064], ["M7", 106.519, 23.256], ["M7", 106.519, 63.192], ["M7", 106.519, 103.128], ["M7", 106.519, 143.064], ["M7", 146.455, 23.256], ["M7", 146.455, 63.192], ["M7", 146.455, 103.128], ["M7", 146.455, 143.064], ["M7", 186.391, 23.256], ["M7", 186.391, 63.192], ["M7", 186.391, 103.128], ["M7", 186.391, 143.064], ["M7", 226.327, 23.256], ["M7", 226.327, 63.192], ["M7", 226.327, 103.128], ["M7", 226.327, 143.064]]
 
+# Release 1.2 recovers power at the released grade and outline: 10% below release 1.1's
+# 59.65 mW on the workload at TT (run 22).
+[[goal]]
+figure = "power_mw"
+max = 53.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
