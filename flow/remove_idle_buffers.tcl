@@ -8,6 +8,11 @@ while {$found} {
     if {!([string match BUF* $master] || [string match INV* $master]) || [$inst isDoNotTouch]} {
       continue
     }
+    # the tree builder's dummy loads drive nothing on purpose
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} {
+      continue
+    }
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
       continue

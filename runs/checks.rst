@@ -83,3 +83,11 @@ Each check that the project writes was run once on a damaged input and failed as
      - run 14's final database, whose stage constraints still held the widened reset exceptions
      - prints ``set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 909.0000`` among the exceptions on the reset
        pins, which led to ``constraints/reset_pins.sdc``
+   * - ``flow/power_report.tcl``
+     - run 22's placed database with its own activity read under a scope that the activity file does not hold
+       (``zumaia_mf_tb/wrong``)
+     - ``power report FAIL: read_saif annotated no pins under scope zumaia_mf_tb/wrong``, exit 1
+   * - ``flow/check_floorplan.tcl``, utilisation at most 1 point over the target and 5 under
+     - the placed database of the first clock-gated netlist (53.94%) checked against a target of 50%
+     - ``FAIL: utilisation 53.94% in the fixed outline (target 50%, at most 1 point over and 5 under)``; against the
+       outline's target of 56% it passes
