@@ -189,7 +189,12 @@ registers (held stable while the block is disabled and idle, and captured only w
 counter snapshot (held in the main domain and read only after the synchronised acknowledge).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``zm_clock_gate``, with the test enable tied to ``scan_en``. They gate the
-sketch unit, the selector, the builder, the verify and each macro.
+sketch unit, the selector, the builder, the verify and each macro. From release 1.2, synthesis also gates every group of
+eight or more registers that share an enable (107 gates on the frozen RTL), and these gates take ``scan_en`` as test
+enable too. A gate that would sit behind a unit's gate is moved to the port clock after the floorplan
+(``flow/clock_gate_merge.tcl``), with the AND of its own enable and the unit gate's as its enable, so that no register
+is behind two gates. Both forms latch their enables while the clock is low and pass the clock while ``scan_en`` is high,
+so the gated clocks are the same. With them, 7,680 of the 12,147 flip-flops are behind a gate (run 24).
 
 Each reset pin enters a two-flop synchroniser (``zm_reset_sync``) on its own domain's clock, and the synchroniser's second
 stage is the domain reset. Assertion and release both pass through it, so the domain reset is a register output and
@@ -213,15 +218,22 @@ chain climbs the west half of its stripe and returns on the east half, row bin b
 the south edge beside the scan ports. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, each port behind a buffer.
 Each ``SDFH`` flop has only an inverting output, so a chain inverts once a flop.
 
+From release 1.2, each chain is stitched again once the clock tree is built (``flow/scan_restitch.tcl``). It keeps its
+flops, which are taken in groups by the leaf net that clocks them, the groups in the order placement gave their first
+flops. Neighbours on a chain then mostly share their whole clock path, and a shift between them carries no skew.
+Buffers that repair had put on the old scan paths are removed at global routing (``flow/remove_idle_buffers.tcl``).
+
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder with the project's settings: leaf clusters of at most 20 sinks within 30 um,
+The tree is built by the flow's tree builder with the project's settings: leaf clusters of at most 30 sinks within 40 um (20 within 30 up to release 1.1),
 ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers, and clock wires estimated on M5 (19 ohm/um) rather than the platform's
-51 ohm/um. The builder puts the 14 clock gates on a tree of their own and builds a tree under each gated clock, then
+51 ohm/um. Up to release 1.1, the builder puts the 14 clock gates on a tree of their own and builds a tree under each gated clock, then
 balances the ungated registers against the gated ones with delay buffers. The gated branches are clocked earlier at the
 gate, by the depth of their own trees, which takes that time from the enable paths into the gates. The SRAM wrappers'
-gates drive the macro clock pin alone, a net that the builder leaves unbuffered, so they are sized to ``ICGx4``.
+gates drive the macro clock pin alone, a net that the builder leaves unbuffered, so they are sized to ``ICGx4``. From release 1.2 the builder takes 120 gates at the root and builds a tree under each;
+``CLOCK_TRUNK = 1`` puts an H-tree trunk of the project's own (``flow/clock_trunk.tcl``) in front of them instead, with
+eight taps that each drive their region's gates directly and its ungated registers through a builder's tree.
 
 After the tree the constraints are read again, so that the port budgets count from the mean clock arrival, and timing is
 repaired at SS and FF with ``scan_en`` free and ``test_mode`` low. ``flow/clock_report.tcl`` reports the insertion delay,
@@ -231,6 +243,9 @@ Synthesis
 ---------
 
 Yosys reads the RTL with its SystemVerilog front end and maps it to RVT cells alone, leaving LVT and SLVT to timing repair.
+Clock gates are inferred just before flip-flop mapping (``flow/synth_gated.tcl`` runs the flow's synthesis script with
+``flow/clock_gating.tcl`` inserted there), for groups of at least eight registers. An ``ICGx1`` costs about 1.3
+flip-flops' clock-pin energy each cycle, which eight registers repay when idle a sixth of the time.
 The kit's adder map is not used, so adders take Yosys's carry-lookahead form. Register arrays are mapped to flip-flops word
 by word before synthesis (``flow/synth_memories.tcl``), so that every flip-flop keeps its array element's name, such as
 ``u_probe.wait_valid[1][0]``. Left to the synthesis script, the memory passes first join an array's words into one

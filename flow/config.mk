@@ -66,9 +66,11 @@ export POST_CTS_TCL = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(abspath constraints/func.sdc)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-# small leaf clusters keep the clock-pin slew within 60 ps at the typical corner
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 30
+# Leaf clusters of 30 sinks within 40 um: on the gated netlist they gave 976 clock buffers and
+# 8,891 hold buffers at the tree stage, against 1,115 and 10,268 with 20 within 30, at the same
+# clock-pin slew (84.9 ps at SS, run 24's trials E and B).
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
 
 # repair margins, in ps. Run 10 met setup at SS by 8 ps with a margin of 5, but hold at FF by
 # only 2.8 ps with a margin of 15: sign-off's extracted fast corner reads about 12 ps of hold
