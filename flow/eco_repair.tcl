@@ -1,9 +1,10 @@
 # Slew and capacitance repair on the routed database. Only new and resized cells change, and
 # only their nets and their neighbours' are routed again, with the nets that the router's
 # checker marked; where the router stops on a pin without an access point, every net is routed
-# again from its global-route guides. With nothing to repair, the database passes unchanged: the
-# marked nets alone are not routed again, since on run 10 routing again in this session left more
-# markers than it cleared.
+# again from its global-route guides. Threshold recovery (flow/power_recovery.tcl) follows the
+# repair and needs no routing. With nothing else changed, the database passes with its wires
+# unchanged: the marked nets alone are not routed again, since on run 10 routing again in this
+# session left more markers than it cleared.
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
 foreach corner {slow fast} tag {SS FF} {
@@ -37,10 +38,15 @@ foreach corner {slow fast} {
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# A cell's footprint is its master without the threshold, which changes no layout but the implants.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}
+}
+
 # places before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [footprint $inst]]
 }
 
 set ::env(MIN_ROUTING_LAYER) M2
@@ -50,6 +56,7 @@ source $platform/fastroute.tcl
 global_route -start_incremental
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source flow/power_recovery.tcl
 
 # The flow holds the clock tree's cells against repair (flow/clock_dont_touch.tcl), and
 # global_connect passes over held cells, so their supply pins are connected here, after the last
@@ -68,12 +75,12 @@ utl::info FLW 541 "eco repair: $released held clock tree cells released and thei
 set repaired 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [footprint $inst]} {
     incr repaired
   }
 }
 if {$repaired == 0} {
-  utl::info FLW 539 "eco repair: nothing to repair; the routed cells are written unchanged"
+  utl::info FLW 539 "eco repair: no cell added, moved or resized; the routed database is written with its threshold swaps alone"
   write_db $::env(OUT)
   exit
 }
@@ -85,7 +92,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before $name] 1] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -118,7 +125,7 @@ proc add_nets {nets inst} {
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [footprint $inst]]} {
     lappend changed [$inst getBBox]
   }
 }
