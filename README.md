@@ -22,6 +22,9 @@ figure equal (`runs/run23.rst`). Release 1.0.1 (tag `v1.0.1`, a908742, run 19) w
 in one pass at its tag by run 20, and release 1.0 (tag `v1.0`, 16f587c, run 17) by run 18, each with every figure equal.
 Figures name the run that made them; runs 17 to 23 have the same layout and the same sign-off figures.
 
+`main` carries the unfinished work of release 1.2, the power recovery, whose flow no longer builds 1.1's layout. The
+table below is release 1.1's; run 24, the first layout of the 1.2 flow, is not signed off (see Releases).
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +16.5 ps, hold +13.7 ps, shift mode setup +4,885 ps | run 22, `signoff` slack |
@@ -47,6 +50,15 @@ timing across a hierarchy does not arise and no script of the project's covers i
 e1493be, the latest measured.
 
 ## Releases
+
+Release 1.2, the power recovery, is under way on `main` and is not released. Its flow infers clock gates in synthesis,
+moves inner gates to the port clock, stitches the scan chains again by clock leaf after the tree, and sets a goal of
+53.7 mW on the sign-off's power (`runs/run24.rst`). `main` therefore no longer builds release 1.1's layout. Release 1.1
+is rebuilt from its own commit:
+
+    git clone <this repository> zumaia-1.1 && cd zumaia-1.1
+    git checkout v1.1        # or 980f1ca where the tag is missing
+    make signoff RUN=run22 THREADS=8
 
 Release 1.1 is the commit tagged `v1.1` (980f1ca), the one that records run 22; run 22 was built in one pass from a clean clone at
 a0b8935, which differs from it only in the README, the integration notes and the run records, with
@@ -94,6 +106,12 @@ from run 14 on). The specification's RTL freeze section gives the reason.
 
 ## Known weaknesses
 
+- Release 1.2 has not reached its targets (`runs/run24.rst`). At the tree stage the best power is 55.27 mW against the
+  goal of 53.7, with 8,891 hold buffers against the aim of 4,657. The verify and sketch units' gates are enabled on 84 to
+  85% of the workload's cycles, 4,467 registers have no enable, and paths between the registers of different gates
+  need about 3,000 hold buffers. The two trunks tried cut port latency by 73 to 84 ps but missed setup on the gates'
+  enables, and no gate was cloned. The repair margins were not measured again, and threshold recovery has been run
+  only on run 22's database.
 - The setup slack at SS (+16.5 ps, run 22) and the hold slack at FF (+13.7 ps) leave little room. The two clock trees, of the
   clock gates and of the ungated registers, part at the pin, so paths between them carry the full on-chip variation of
   both clock paths. A trunk common to both would return 10 to 20 ps on them; it was not tried (`runs/run16.rst`).
@@ -176,11 +194,12 @@ derived from the installed ASAP7 platform at build time by `flow/derive_platform
 | `make place` | technology derivation, synthesis, floorplan, power grid, placement and scan stitching, then the floorplan and grid checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make gds` | clock tree and repair, routing, and the final database and GDS |
-| `make eco` | slew and capacitance repair on the routed database, in `build/flow/RUN_eco`, with its final report and GDS |
+| `make eco` | slew and capacitance repair on the routed database, then threshold recovery (LVT and SLVT back to RVT where 40 ps of setup remains), in `build/flow/RUN_eco`, with its final report and GDS |
 | `make signoff` | the level from a clean checkout to GDS and its ECO, then the landing-point check, `signoff run --record` with every check, all project checks, the path report and the hand-off views (`flow/signoff_checks.sh`) |
 | `make views`, `make check-views` | the hand-off views of a run in `build/views/RUN` (GDS, abstract LEF, Liberty at SS, TT and FF with a minimum model at each, netlists, SPEF, SDC by mode), and their read-back |
 | `make report-paths` | the exceptions and paths of the reset pins, the domain resets and the verify unit's clock gate enable, at SS and FF |
 | `make picture` | the layout picture from the ECO's final database and GDS |
+| `make power-report STAGE=...` | power by group at TT on the workload, simulated on that stage's own netlist, with the clock gates' enable activity and the hold buffers by endpoint and clock branch (a report, not a sign-off check; `POWER_FROM=` and `SPEF=` for another results folder and extracted wires) |
 | `python3 model/gen_cases.py` | rewrites `tests/cases/` from the reference model |
 
 `RUN=name` keeps a run in its own folder under `build/flow`, and `THREADS` sets the thread count (4 by default). `build/`
