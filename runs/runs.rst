@@ -243,5 +243,16 @@ area over the core.
      - 0 router markers, 0 DRC deck markers beyond the stock blocks'
      - 84,759
      - 56.05% at the floorplan (95,736 cells routed)
+   * - 24
+     - 4f61984, clock gates inferred and merged, chains restitched by clock leaf, leaf clusters of 30
+     - ``make signoff`` from a clean checkout in one pass; SIGNOFF FAIL on the power goal (55.38 mW against 53.7) and on
+       clock-pin slew at TT (71.2 ps on 6 pins); every other check passed
+     - +14.5
+     - 0
+     - +8.0
+     - 0 (global routing)
+     - 0 router markers, 0 DRC deck markers beyond the stock blocks'
+     - 76,699
+     - 53.96% at the floorplan (89,301 cells placed)
 
-Records: ``run23.rst`` (release 1.1 in one pass), ``run22.rst`` (release 1.1), ``run21.rst`` (the minimum models), ``run20.rst`` (release 1.0.1 in one pass), ``run19.rst`` (release 1.0.1), ``run18.rst`` (release 1.0 in one pass), ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).
+Records: ``run24.rst`` (clock gating, its trials at the tree stage, and threshold recovery), ``run23.rst`` (release 1.1 in one pass), ``run22.rst`` (release 1.1), ``run21.rst`` (the minimum models), ``run20.rst`` (release 1.0.1 in one pass), ``run19.rst`` (release 1.0.1), ``run18.rst`` (release 1.0 in one pass), ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).

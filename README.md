@@ -23,7 +23,8 @@ in one pass at its tag by run 20, and release 1.0 (tag `v1.0`, 16f587c, run 17) 
 Figures name the run that made them; runs 17 to 23 have the same layout and the same sign-off figures.
 
 `main` carries the unfinished work of release 1.2, the power recovery, whose flow no longer builds 1.1's layout. The
-table below is release 1.1's; run 24, the first layout of the 1.2 flow, is not signed off (see Releases).
+table below is release 1.1's; run 24, the first layout of the 1.2 flow, is not signed off: it misses the power goal
+and the clock-pin slew limit (see Releases and Known weaknesses).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,7 +46,7 @@ table below is release 1.1's; run 24, the first layout of the 1.2 flow, is not s
 | Coverage | 90% lines and branches | 99.91% lines, 99.64% branches | run 22, `signoff` coverage |
 | Mutants | signoff bars | 28 of 30 and 19 of 20 caught | run 22, `signoff` mutants |
 
-`signoff/pending`, the list of open sign-off items, is empty. The design is implemented flat as one level, so flat
+At release 1.1 `signoff/pending`, the list of open sign-off items, was empty; it now lists run 24's two misses. The design is implemented flat as one level, so flat
 timing across a hierarchy does not arise and no script of the project's covers it. `.ci/run` passed in 20.5 minutes in the CI run of
 e1493be, the latest measured.
 
@@ -106,8 +107,10 @@ from run 14 on). The specification's RTL freeze section gives the reason.
 
 ## Known weaknesses
 
-- Release 1.2 has not reached its targets (`runs/run24.rst`). At the tree stage the best power is 55.27 mW against the
-  goal of 53.7, with 8,891 hold buffers against the aim of 4,657. The verify and sketch units' gates are enabled on 84 to
+- Release 1.2 has not reached its targets (`runs/run24.rst`). Run 24, the first full layout of its flow, gave 55.38 mW
+  on the sign-off's power against the goal of 53.7 (59.65 at 1.1), setup +14.5 ps and hold +8.0 ps (both under 1.1's),
+  clock-pin slew at TT of 71.2 ps on six APB registers (limit 60), and 9,623 hold buffers at global routing against
+  the aim of 4,657; both sign-off misses stand in `signoff/pending`. The verify and sketch units' gates are enabled on 84 to
   85% of the workload's cycles, 4,467 registers have no enable, and paths between the registers of different gates
   need about 3,000 hold buffers. The two trunks tried cut port latency by 73 to 84 ps but missed setup on the gates'
   enables, and no gate was cloned. The repair margins were not measured again, and threshold recovery has been run
