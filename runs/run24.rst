@@ -180,8 +180,15 @@ stage is close to E's but not equal.
      - 9,623
      - +5.3
      - +25.0
+   * - final (extracted)
+     - 55.50
+     - 9,623
+     - +9.6
+     - +9.0
 
-Global routing left no overflow (``Total 5163288 938102 18.17% 0 / 0 / 0``).
+Global routing left no overflow (``Total 5163288 938102 18.17% 0 / 0 / 0``). The power report on the final database
+reads 55.50 mW against the sign-off's 55.38 (``runs/power/run24_6_final.txt``). Of the final 9,623 hold buffers, 4,714
+are on scan inputs (7,077 at 1.1), 1,244 on data inputs, and 3,150 on paths from one gate's registers to another's.
 
 Sign-off
 ~~~~~~~~
