@@ -206,8 +206,8 @@ two failed:
 Equivalence with synthesis and with the RTL, crossings, the netlist simulations, DRC, LVS, IR drop and both modes'
 slack passed, so the inferred gates, their merge and the restitched chains hold up through sign-off. The six slow
 clock pins are registers of the APB unit behind its inferred gate on ``pclk``, which drives them with no buffer below
-it. The project's floorplan (53.96% in the outline), grid, stack, threshold, clock, reset, survivor and scan checks passed;
-the path report and the views had not finished when this record was written.
+it. Every project check of ``make signoff`` passed: landing lattice, floorplan (53.96% in the outline), grid, stack,
+thresholds, clocks, reset, survivors, scan, the path report, and the views with their read-back.
 
 .. list-table:: Sign-off figures, release 1.1 (run 22) and run 24
    :header-rows: 1
