@@ -129,14 +129,20 @@ ECO_WORK = build/flow/$(RUN)_eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/zumaia_mf/base
 # Threshold recovery keeps 40 ps of setup at SS through every cell it swaps, over twice the release's
 # worst slack, so that the paths that set the slack keep their cells.
-ECO_SETTINGS = RECOVERY_SETUP_MARGIN=40 ECO_SETUP_MARGIN=18 ECO_HOLD_MARGIN=16 ECO_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_OUT) IN=$(RESULTS)/6_1_fill.odb SDC=$(RESULTS)/6_final.sdc \
+# The ECO moves the clock of port registers that lie far from the others' mean arrival
+# (flow/port_balance.tcl) and swaps exclusive-or cells with slack to their xp5 versions
+# (flow/power_downsize.tcl), both timed on the extracted wires.
+ECO_PORT_BALANCE ?= 1
+ECO_DOWNSIZE ?= 1
+ECO_SETTINGS = ECO_PORT_BALANCE=$(ECO_PORT_BALANCE) ECO_DOWNSIZE=$(ECO_DOWNSIZE) DOWNSIZE_SLEW_PS=120 RECOVERY_SETUP_MARGIN=40 ECO_SETUP_MARGIN=18 ECO_HOLD_MARGIN=16 ECO_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_OUT) IN=$(RESULTS)/6_1_fill.odb SDC=$(RESULTS)/6_final.sdc \
 	SPEF=$(RESULTS)/6_final.spef DRC_REPORT=$(WORK)/reports/asap7/zumaia_mf/base/5_route_drc.rpt \
 	DONT_USE_CELLS="$(DONT_USE)" SLEW_MARGIN=10 CAP_MARGIN=10 FILL_CELLS="$(call ORFS_SETTING,FILL_CELLS)" \
 	OUT=$(ECO_RESULTS)/6_eco.odb OUT_DRC=$(ECO_WORK)/eco_drc.rpt
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_repair.tcl flow/eco_route.tcl flow/power_recovery.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_repair.tcl flow/eco_route.tcl flow/power_recovery.tcl \
+		flow/port_balance.tcl flow/port_registers.tcl flow/power_downsize.tcl
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)
 	cp -al $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(ECO_WORK)/

@@ -62,10 +62,9 @@ export PRE_CTS_TCL = flow/cts_setup.tcl
 # in place of the builder's tree. Run 24 tried it at the tree stage only: 84 ps less port latency
 # than the builder's tree, but its gates took the clock early and their enables missed setup.
 export CLOCK_TRUNK ?= 0
-# PORT_BALANCE = 1 moves the clock of a gate whose port registers lie more than 20 ps from the
-# port registers' mean arrival to a nearer-timed net of the tree (flow/port_balance.tcl). Run 26
-# missed the port skew limit by 31 ps at SS on two such gates. In trial p1 it took the skew to
-# 57.3 ps, but the record gate overshot, since the step times the placement estimate; off for now.
+# PORT_BALANCE = 1 runs the port register clock balance (flow/port_balance.tcl) at the tree
+# stage, on the placement estimate. In trial p1 the record gate overshot there, so the step runs
+# in the ECO instead, on the extracted wires (ECO_PORT_BALANCE in the Makefile).
 export PORT_BALANCE ?= 0
 export POST_CTS_TCL = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,6 +1,7 @@
-# Slew and capacitance repair on the routed database. Only new and resized cells change, and
-# only their nets and their neighbours' are routed again, with the nets that the router's
-# checker marked; where the router stops on a pin without an access point, every net is routed
+# Port register clock balance (flow/port_balance.tcl), smaller exclusive-or cells
+# (flow/power_downsize.tcl), and slew and capacitance repair on the routed database. Only new,
+# resized and reconnected cells change, and only their nets and their neighbours' are routed
+# again, with the nets that the router's checker marked; where the router stops on a pin without an access point, every net is routed
 # again from its global-route guides. Threshold recovery (flow/power_recovery.tcl) follows the
 # repair and needs no routing. With nothing else changed, the database passes with its wires
 # unchanged: the marked nets alone are not routed again, since on run 10 routing again in this
@@ -55,6 +56,16 @@ set ::env(MAX_ROUTING_LAYER) M7
 source $platform/fastroute.tcl
 global_route -start_incremental
 
+# port registers' clock and smaller exclusive-or cells, timed on the extracted wires
+set ::balance_nets [dict create]
+set ::balance_moved 0
+if {$::env(ECO_PORT_BALANCE)} {
+  source flow/port_balance.tcl
+}
+if {$::env(ECO_DOWNSIZE)} {
+  source flow/power_downsize.tcl
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Timing repair on the extracted wires, to the margins that release 1.2 asks of sign-off: setup at
@@ -97,7 +108,7 @@ foreach inst [$block getInsts] {
     incr repaired
   }
 }
-if {$repaired == 0} {
+if {$repaired == 0 && $::balance_moved == 0} {
   utl::info FLW 539 "eco repair: no cell added, moved or resized; the routed database is written with its threshold swaps alone"
   write_db $::env(OUT)
   exit
@@ -180,6 +191,9 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
+dict for {name net} $::balance_nets {
+  dict set nets $name $net
+}
 
 destroy_wires $nets
 utl::info FLW 531 "eco repair: [dict size $nets] nets routed again"
