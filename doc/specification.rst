@@ -239,9 +239,12 @@ From release 1.2 the builder also hangs no dummy loads on light leaves (``CTS_DU
 each clocked every cycle and driving nothing. A register, clock gate or macro that the builder leaves more than 50 um
 from its leaf buffer moves to the nearest leaf of the same tree within that distance, or else gets a buffer of its own
 (``flow/clock_outliers.tcl``); run 24 left one APB register 74 um from its leaf, and run 25 four selector registers about
-50 um from a leaf under their gate, each over the clock-pin slew limit at TT. With ``PORT_BALANCE = 1`` (off by default), a
-gate whose port registers' mean arrival lies more than 20 ps from that of all port registers takes its clock from the
-ungated tree net within 60 um whose arrival best corrects it (``flow/port_balance.tcl``).
+50 um from a leaf under their gate, each over the clock-pin slew limit at TT. The builder pads the gated
+branches against the ungated leaves coarsely, so a gate's port registers can arrive far from the others. A gate whose port
+registers' mean arrival lies more than 30 ps from that of all port registers takes its clock from the ungated tree net,
+within 60 um, that leaves them about 28 ps from the mean on the same side (``flow/port_balance.tcl``). They are not moved
+to the mean, because the gate's enable path loses what its clock gains. The step runs in the ECO stage, where the arrivals
+are extracted; at the tree stage (``PORT_BALANCE = 1``, off) the placement estimate misjudged the moves.
 
 After the tree the constraints are read again, so that the port budgets count from the mean clock arrival, and timing is
 repaired at SS and FF with ``scan_en`` free and ``test_mode`` low. ``flow/clock_report.tcl`` reports the insertion delay,
@@ -386,8 +389,13 @@ routing, over the 320 ps limit (run 11); with it, the worst slew after routing i
 The ECO stage (``flow/eco_repair.tcl``) repairs slew and capacitance on the routed database against the sign-off limits
 with a 10% margin, without the flow's fanout limit. It then repairs setup at SS to a margin of 18 ps and hold at FF to
 16 ps on the extracted wires, the margins that release 1.2 asks of sign-off (+16.5 and +13.7 ps) with about 1.5 ps more
-for the gap between the flow's timing and sign-off's; only moves that add or resize cells are allowed. Threshold recovery
-(``flow/power_recovery.tcl``) follows. With nothing to repair it passes the database on unchanged, as on run
+for the gap between the flow's timing and sign-off's; only moves that add or resize cells are allowed. Before this repair
+it balances the port registers' clock (see Clock tree) and swaps ``XNOR2`` and ``XOR2`` cells of drive x1 and x2 to their
+xp5 versions where the setup slack through the cell stays over 40 ps and its slew at SS under 120 ps
+(``flow/power_downsize.tcl``). The platform keeps xp cells out of synthesis and repair for their pin access. The xp5
+versions are narrower and have about a third of the input capacitance, so on the workload they take about a third less
+power; every swapped cell keeps its place, and its nets are routed again. Threshold recovery
+(``flow/power_recovery.tcl``) follows the repair. With nothing to repair it passes the database on unchanged, as on run
 12. Otherwise only new and resized cells are placed and the nets around them are routed again; where the router stops on a
 pin without an access point, every net is routed again from the global route's guides, which took 56 minutes with 6
 threads and left no marker on run 11.

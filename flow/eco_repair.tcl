@@ -158,19 +158,42 @@ foreach inst [$block getInsts] {
     lappend changed [$inst getBBox]
   }
 }
+# Changed areas, widened by the reach, are binned on a 5 um grid, so that each cell is tested
+# only against the areas near it: with the downsized cells (12,683 changed on run 27's trial)
+# testing every cell against every area did not end in ten minutes.
 set reach 2000
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set areas [dict create]
+foreach box $changed {
+  set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  lassign $area x_low y_low x_high y_high
+  for {set column [expr {$x_low / $bin}]} {$column <= $x_high / $bin} {incr column} {
+    for {set row [expr {$y_low / $bin}]} {$row <= $y_high / $bin} {incr row} {
+      dict lappend areas "$column,$row" $area
+    }
+  }
+}
 set nets [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
   }
   set box [$inst getBBox]
-  foreach area $changed {
-    if {[$box xMax] >= [$area xMin] - $reach && [$box xMin] <= [$area xMax] + $reach
-        && [$box yMax] >= [$area yMin] - $reach && [$box yMin] <= [$area yMax] + $reach} {
-      set nets [add_nets $nets $inst]
-      break
+  set near 0
+  for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin && !$near} {incr column} {
+    for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin && !$near} {incr row} {
+      if {![dict exists $areas "$column,$row"]} continue
+      foreach area [dict get $areas "$column,$row"] {
+        lassign $area x_low y_low x_high y_high
+        if {[$box xMax] >= $x_low && [$box xMin] <= $x_high && [$box yMax] >= $y_low && [$box yMin] <= $y_high} {
+          set near 1
+          break
+        }
+      }
     }
+  }
+  if {$near} {
+    set nets [add_nets $nets $inst]
   }
 }
 utl::info FLW 533 "eco repair: [llength $changed] cells changed"

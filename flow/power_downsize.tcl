@@ -11,8 +11,8 @@
 # setup slack through the cell's output stays at or above RECOVERY_SETUP_MARGIN and its output
 # slew at SS at or below DOWNSIZE_SLEW_PS. The smaller input capacitance makes the cells ahead
 # faster, which can cost hold: the ECO's hold repair follows.
-set downsize_margin [sta::time_sta_ui [expr {$::env(RECOVERY_SETUP_MARGIN) * 1e-12}]]
-set downsize_slew [sta::time_sta_ui [expr {$::env(DOWNSIZE_SLEW_PS) * 1e-12}]]
+set ::downsize_margin [sta::time_sta_ui [expr {$::env(RECOVERY_SETUP_MARGIN) * 1e-12}]]
+set ::downsize_slew [sta::time_sta_ui [expr {$::env(DOWNSIZE_SLEW_PS) * 1e-12}]]
 # from and to, by footprint; the threshold stays
 set downsize_map {XNOR2x2 XNOR2xp5 XNOR2x1 XNOR2xp5 XOR2x2 XOR2xp5 XOR2x1 XOR2xp5}
 set downsize_db [ord::get_db]
@@ -35,44 +35,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   set pin [downsize_output $inst]
   if {$pin eq ""} continue
   set slack [get_property $pin slack_max]
-  if {$slack eq "INF" || $slack <= $downsize_margin} continue
+  if {$slack eq "INF" || $slack <= $::downsize_margin} continue
   set smaller [$downsize_db findMaster "[dict get $downsize_map $footprint]_ASAP7_75t_$vt"]
   if {$smaller eq "NULL"} {
     utl::error FLW 580 "power downsize: no master [dict get $downsize_map $footprint]_ASAP7_75t_$vt"
   }
-  lappend candidates [list $inst $smaller [$inst getMaster] $pin]
+  lappend candidates [list $inst [$smaller getName] $master $pin]
 }
 
-# All candidates are swapped at once. Swaps whose output then falls under the margin or over the
-# slew, from several swaps on one path, are undone in rounds until none is left.
-foreach candidate $candidates {
-  lassign $candidate inst smaller
-  $inst swapMaster $smaller
+proc downsize_within {pin} {
+  expr {[get_property $pin slack_max] >= $::downsize_margin && [get_property $pin slew_max] <= $::downsize_slew}
 }
-set swapped $candidates
-for {set round 1} {$round <= 20} {incr round} {
-  set under {}
-  set kept {}
-  foreach candidate $swapped {
-    set pin [lindex $candidate 3]
-    if {[get_property $pin slack_max] < $downsize_margin || [get_property $pin slew_max] > $downsize_slew} {
-      lappend under $candidate
-    } else {
-      lappend kept $candidate
-    }
-  }
-  if {[llength $under] == 0} {
-    break
-  }
-  foreach candidate $under {
-    lassign $candidate inst smaller master
-    $inst swapMaster $master
-  }
-  set swapped $kept
-}
-if {[llength $under] > 0} {
-  utl::error FLW 581 "power downsize: [llength $under] swaps still under the margin after 20 rounds"
-}
+source flow/swap_rounds.tcl
+lassign [swap_in_rounds $candidates downsize_within] swapped round
+
 # The timer's running worst slack read -722.7 ps after these swaps on run 26's database, where
 # every path group's worst path was +8.1 ps, so the timing is found again in full before repair.
 sta::find_timing_cmd 1

@@ -42,34 +42,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# All candidates are swapped at once. Swaps whose output then falls under the margin, from
-# several swaps on one path, are undone in rounds until none is left under it.
-foreach candidate $candidates {
-  lassign $candidate inst rvt
-  $inst swapMaster [$db findMaster $rvt]
+proc recovery_within {pin} {
+  expr {[get_property $pin slack_max] >= $::recovery_margin}
 }
-set swapped $candidates
-for {set round 1} {$round <= 20} {incr round} {
-  set under {}
-  set kept {}
-  foreach candidate $swapped {
-    if {[get_property [lindex $candidate 3] slack_max] < $margin} {
-      lappend under $candidate
-    } else {
-      lappend kept $candidate
-    }
-  }
-  if {[llength $under] == 0} {
-    break
-  }
-  foreach candidate $under {
-    lassign $candidate inst rvt master
-    $inst swapMaster [$db findMaster $master]
-  }
-  set swapped $kept
-}
-if {[llength $under] > 0} {
-  utl::error FLW 546 "power recovery: [llength $under] swaps still under the margin after 20 rounds"
-}
+set ::recovery_margin $margin
+source flow/swap_rounds.tcl
+lassign [swap_in_rounds $candidates recovery_within] swapped round
 utl::info FLW 545 "power recovery: [llength $swapped] of [llength $candidates] cells with slack over $::env(RECOVERY_SETUP_MARGIN) ps back to RVT, in $round rounds"
 report_power -scene slow
