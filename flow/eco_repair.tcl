@@ -140,14 +140,16 @@ proc destroy_wires {nets} {
   }
 }
 
-proc add_nets {nets inst} {
+# The dictionary is changed in place: passed by value, it was copied at every cell, which with
+# the downsized cells made the search below quadratic.
+proc add_nets {nets_name inst} {
+  upvar $nets_name nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
   }
-  return $nets
 }
 # Nets of every new, resized or moved cell lose their wires, and so do those of the cells beside
 # them: the router stops (DRT-1231) on a neighbour's pin whose access the change has taken.
@@ -159,8 +161,7 @@ foreach inst [$block getInsts] {
   }
 }
 # Changed areas, widened by the reach, are binned on a 5 um grid, so that each cell is tested
-# only against the areas near it: with the downsized cells (12,683 changed on run 27's trial)
-# testing every cell against every area did not end in ten minutes.
+# only against the areas near it, since the downsized cells change over 12,000.
 set reach 2000
 set bin [expr {5 * [$block getDbUnitsPerMicron]}]
 set areas [dict create]
@@ -193,7 +194,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$near} {
-    set nets [add_nets $nets $inst]
+    add_nets nets $inst
   }
 }
 utl::info FLW 533 "eco repair: [llength $changed] cells changed"
