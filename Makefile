@@ -99,8 +99,8 @@ report-paths:
 # picture of the streamed layout
 picture:
 	mkdir -p build/picture
-	ODB=$(ECO_RESULTS)/6_final.odb OUT=build/picture/$(RUN).txt $(OPENROAD) flow/layout_dump.tcl
-	$(PYTHON_EXE) flow/layout_picture.py build/picture/$(RUN).txt runs/layout.png --gds $(ECO_RESULTS)/6_final.gds
+	ODB=$(ECO2_RESULTS)/6_final.odb OUT=build/picture/$(RUN).txt $(OPENROAD) flow/layout_dump.tcl
+	$(PYTHON_EXE) flow/layout_picture.py build/picture/$(RUN).txt runs/layout.png --gds $(ECO2_RESULTS)/6_final.gds
 
 check-reset:
 	python3 tests/sim/reset_check.py --build build/sim/reset
@@ -134,32 +134,52 @@ ECO_RESULTS = $(ECO_WORK)/results/asap7/zumaia_mf/base
 # (flow/power_downsize.tcl), both timed on the extracted wires.
 ECO_PORT_BALANCE ?= 1
 ECO_DOWNSIZE ?= 1
-ECO_SETTINGS = ECO_PORT_BALANCE=$(ECO_PORT_BALANCE) ECO_DOWNSIZE=$(ECO_DOWNSIZE) DOWNSIZE_SLEW_PS=120 RECOVERY_SETUP_MARGIN=40 ECO_SETUP_MARGIN=18 ECO_HOLD_MARGIN=16 ECO_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_OUT) IN=$(RESULTS)/6_1_fill.odb SDC=$(RESULTS)/6_final.sdc \
-	SPEF=$(RESULTS)/6_final.spef DRC_REPORT=$(WORK)/reports/asap7/zumaia_mf/base/5_route_drc.rpt \
-	DONT_USE_CELLS="$(DONT_USE)" SLEW_MARGIN=10 CAP_MARGIN=10 FILL_CELLS="$(call ORFS_SETTING,FILL_CELLS)" \
+ECO_COMMON = DOWNSIZE_SLEW_PS=120 RECOVERY_SETUP_MARGIN=40 ECO_SETUP_MARGIN=18 ECO_HOLD_MARGIN=16 ECO_THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_OUT) DONT_USE_CELLS="$(DONT_USE)" SLEW_MARGIN=10 CAP_MARGIN=10 FILL_CELLS="$(call ORFS_SETTING,FILL_CELLS)"
+ECO_SETTINGS = ECO_PORT_BALANCE=$(ECO_PORT_BALANCE) ECO_PORT_BUFFER=0 ECO_DOWNSIZE=$(ECO_DOWNSIZE) $(ECO_COMMON) IN=$(RESULTS)/6_1_fill.odb \
+	SDC=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef DRC_REPORT=$(WORK)/reports/asap7/zumaia_mf/base/5_route_drc.rpt \
 	OUT=$(ECO_RESULTS)/6_eco.odb OUT_DRC=$(ECO_WORK)/eco_drc.rpt
+ECO_SCRIPTS = flow/eco_repair.tcl flow/eco_route.tcl flow/power_recovery.tcl flow/swap_rounds.tcl flow/port_balance.tcl \
+	flow/port_registers.tcl flow/power_downsize.tcl
 
-eco: $(ECO_RESULTS)/6_final.gds
+# The first round times the moved clock pins without their new wires, and on run 27's first round
+# sign-off found one hold path into a moved record register 3 ps short. The second round repairs
+# again on the first round's extracted wires. It moves no gate and downsizes nothing, and gives
+# port registers that are still early, scan chain heads among them, a clock buffer or more.
+ECO2_WORK = build/flow/$(RUN)_eco2
+ECO2_RESULTS = $(ECO2_WORK)/results/asap7/zumaia_mf/base
+ECO2_SETTINGS = ECO_PORT_BALANCE=0 ECO_PORT_BUFFER=1 ECO_DOWNSIZE=0 $(ECO_COMMON) IN=$(ECO_RESULTS)/6_1_fill.odb SDC=$(ECO_RESULTS)/6_final.sdc \
+	SPEF=$(ECO_RESULTS)/6_final.spef \
+	DRC_REPORT=$$(ls $(ECO_WORK)/eco_drc.rpt 2>/dev/null || echo $(WORK)/reports/asap7/zumaia_mf/base/5_route_drc.rpt) \
+	OUT=$(ECO2_RESULTS)/6_eco.odb OUT_DRC=$(ECO2_WORK)/eco_drc.rpt
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco_repair.tcl flow/eco_route.tcl flow/power_recovery.tcl \
-		flow/port_balance.tcl flow/port_registers.tcl flow/power_downsize.tcl
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK)
-	cp -al $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(ECO_WORK)/
-	find $(ECO_WORK) -name '6_*' -delete
-	$(ECO_SETTINGS) $(OPENROAD) flow/eco_repair.tcl
-	mv $(ECO_RESULTS)/6_eco.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(MAKE) $(ORFS_FLAGS) WORK_HOME=$(ECO_WORK) DONT_USE_CELLS="$(DONT_USE)" do-6_report
-	$(MAKE) $(ORFS_FLAGS) WORK_HOME=$(ECO_WORK) DONT_USE_CELLS="$(DONT_USE)" do-gds
+# one ECO round: its folder, the folder it starts from, and its settings
+define eco_round
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -al $(2)/results $(2)/logs $(2)/reports $(2)/objects $(1)/
+	find $(1) -name '6_*' -delete
+	$(3) $(OPENROAD) flow/eco_repair.tcl
+	mv $(1)/results/asap7/zumaia_mf/base/6_eco.odb $(1)/results/asap7/zumaia_mf/base/6_1_fill.odb
+	cp $(2)/results/asap7/zumaia_mf/base/6_1_fill.sdc $(2)/results/asap7/zumaia_mf/base/6_final.sdc $(1)/results/asap7/zumaia_mf/base/
+	$(MAKE) $(ORFS_FLAGS) WORK_HOME=$(1) DONT_USE_CELLS="$(DONT_USE)" do-6_report
+	$(MAKE) $(ORFS_FLAGS) WORK_HOME=$(1) DONT_USE_CELLS="$(DONT_USE)" do-gds
+endef
+
+eco: $(ECO2_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(ECO_SCRIPTS)
+	$(call eco_round,$(ECO_WORK),$(WORK),$(ECO_SETTINGS))
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds
+	$(call eco_round,$(ECO2_WORK),$(ECO_WORK),$(ECO2_SETTINGS))
 
 # the level from a clean checkout to GDS and its ECO, then every sign-off check and the project's own checks
 signoff: eco
-	flow/signoff_checks.sh $(RUN)_eco $(THREADS)
+	flow/signoff_checks.sh $(RUN)_eco2 $(THREADS)
 
 # hand-off views from the final ECO database, one corner and mode a timing session
-VIEWS_FROM ?= $(ECO_RESULTS)
+VIEWS_FROM ?= $(ECO2_RESULTS)
 VIEWS_STAGE ?= 6_final
 VIEWS_DIR ?= build/views/$(RUN)
 VIEWS_WORK = $(VIEWS_DIR).work

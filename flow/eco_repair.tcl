@@ -59,7 +59,9 @@ global_route -start_incremental
 # port registers' clock and smaller exclusive-or cells, timed on the extracted wires
 set ::balance_nets [dict create]
 set ::balance_moved 0
-if {$::env(ECO_PORT_BALANCE)} {
+set ::env(PORT_BALANCE_GATES) $::env(ECO_PORT_BALANCE)
+set ::env(PORT_BALANCE_REGISTERS) $::env(ECO_PORT_BUFFER)
+if {$::env(ECO_PORT_BALANCE) || $::env(ECO_PORT_BUFFER)} {
   source flow/port_balance.tcl
 }
 if {$::env(ECO_DOWNSIZE)} {

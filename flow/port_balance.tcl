@@ -19,6 +19,10 @@
 # to dbNet), and the number of gates moved in ::balance_moved, for the ECO to route again.
 source flow/port_registers.tcl
 set ::balance_port_registers $port_registers
+set ::balance_scan_registers $scan_port_registers
+set balance_gates [expr {[info exists ::env(PORT_BALANCE_GATES)] ? $::env(PORT_BALANCE_GATES) : 1}]
+set balance_registers [expr {[info exists ::env(PORT_BALANCE_REGISTERS)] ? $::env(PORT_BALANCE_REGISTERS) : 0}]
+set balance_register_limit [expr {[info exists ::env(PORT_BALANCE_REGISTER_PS)] ? $::env(PORT_BALANCE_REGISTER_PS) : 38.0}]
 set balance_limit [expr {[info exists ::env(PORT_BALANCE_PS)] ? $::env(PORT_BALANCE_PS) : 30.0}]
 set balance_keep [expr {[info exists ::env(PORT_BALANCE_KEEP_PS)] ? $::env(PORT_BALANCE_KEEP_PS) : 28.0}]
 set balance_reach [expr {[info exists ::env(PORT_BALANCE_UM)] ? $::env(PORT_BALANCE_UM) : 60.0}]
@@ -120,6 +124,9 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 utl::info FLW 570 [format "port balance: %d port registers, mean arrival %.1f ps, spread %.1f to %.1f ps" \
   [llength $arrivals] $mean [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
 
+if {!$balance_gates} {
+  set gates [dict create]
+}
 dict for {name group} $gates {
   set offset [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
   if {abs($offset) <= $balance_limit} continue
@@ -181,3 +188,48 @@ lassign [balance_groups] gates arrivals
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 utl::info FLW 573 [format "port balance: %d gates clocked from another tree net; mean arrival %.1f ps, spread %.1f to %.1f ps" \
   $::balance_moved $mean [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+
+# Port registers that are still early, scan ports' registers among them, take a buffer or more in
+# front of their clock pin, to within PORT_BALANCE_KEEP_PS of the mean. Run after a first ECO
+# round, on its extracted wires: on run 27's first round the early ones were single registers at
+# the head of a scan chain (u_counters/snapshot[181] 62 ps early) and a few of their gates'
+# registers, whose gates as a whole lay within the limit.
+if {$balance_registers} {
+  set register_pins {}
+  set register_arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::balance_port_registers $name] || [dict exists $::balance_scan_registers $name]} {
+      lappend register_pins $pin
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+  utl::info FLW 575 [format "port balance: %d port registers with the scan ports', mean arrival %.1f ps, spread %.1f to %.1f ps" \
+    [llength $register_pins] $register_mean [expr {[tcl::mathfunc::min {*}$register_arrivals] - $register_mean}] \
+    [expr {[tcl::mathfunc::max {*}$register_arrivals] - $register_mean}]]
+  set buffered 0
+  foreach pin $register_pins arrival $register_arrivals {
+    set offset [expr {$arrival - $register_mean}]
+    if {$offset >= -$balance_register_limit} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set before $offset
+    set count 0
+    while {$offset < -$balance_keep && $count < 3} {
+      set clock_iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$clock_iterm getNet]
+      set place [balance_center $inst]
+      set micron [$balance_block getDbUnitsPerMicron]
+      incr buffered
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins [list $pin] \
+        -location [list [expr {[lindex $place 0] / double($micron)}] [expr {[lindex $place 1] / double($micron)}]] \
+        -buffer_name port_clock_buffer_$buffered -net_name port_clock_net_$buffered
+      dict set ::balance_nets [$net getName] $net
+      incr count
+      incr ::balance_moved
+      set offset [expr {[get_property $pin arrival_max_rise] - $register_mean}]
+    }
+    utl::info FLW 576 [format "port balance: %s %+.1f ps from the mean, %d clock buffers, now about %+.1f ps" \
+      [get_full_name $pin] $before $count $offset]
+  }
+}

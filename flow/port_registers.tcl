@@ -32,3 +32,12 @@ foreach cell [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] {
 foreach cell [get_fanin -to $data_outputs -startpoints_only -flat -only_cells] {
   dict set port_registers [get_full_name $cell] 1
 }
+
+# registers on the scan ports, which sign-off counts among the port registers too
+set scan_port_registers [dict create]
+foreach cell [get_fanout -from [get_ports -quiet scan_in*] -endpoints_only -flat -only_cells] {
+  dict set scan_port_registers [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [get_ports -quiet scan_out*] -startpoints_only -flat -only_cells] {
+  dict set scan_port_registers [get_full_name $cell] 1
+}

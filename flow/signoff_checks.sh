@@ -46,7 +46,7 @@ step scan make_check check-scan STAGE=6_final
 step paths make_check report-paths SPEF="$results/6_final.spef"
 
 # the hand-off views of the run, read back
-step views make --no-print-directory views check-views RUN="${run%_eco}" THREADS="$threads"
+step views make --no-print-directory views check-views RUN="$run" VIEWS_FROM="$results" THREADS="$threads"
 
 echo "=== summary"
 cat "$summary"

@@ -221,7 +221,7 @@ derived from the installed ASAP7 platform at build time by `flow/derive_platform
 | `make place` | technology derivation, synthesis, floorplan, power grid, placement and scan stitching, then the floorplan and grid checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make gds` | clock tree and repair, routing, and the final database and GDS |
-| `make eco` | slew and capacitance repair on the routed database, setup repair at SS to 18 ps (sizing and threshold only) and hold repair at FF to 16 ps, then threshold recovery (LVT and SLVT back to RVT where 40 ps of setup remains), in `build/flow/RUN_eco`, with its final report and GDS |
+| `make eco` | on the routed database: the port registers' clock balance, exclusive-or cells with 40 ps of setup slack swapped to xp5, slew and capacitance repair, setup repair at SS to 18 ps (sizing and threshold only) and hold repair at FF to 16 ps, then threshold recovery (LVT and SLVT back to RVT where 40 ps of setup remains), in `build/flow/RUN_eco`, with its final report and GDS |
 | `make signoff` | the level from a clean checkout to GDS and its ECO, then the landing-point check, `signoff run --record` with every check, all project checks, the path report and the hand-off views (`flow/signoff_checks.sh`) |
 | `make views`, `make check-views` | the hand-off views of a run in `build/views/RUN` (GDS, abstract LEF, Liberty at SS, TT and FF with a minimum model at each, netlists, SPEF, SDC by mode), and their read-back |
 | `make report-paths` | the exceptions and paths of the reset pins, the domain resets and the verify unit's clock gate enable, at SS and FF |
