@@ -213,7 +213,7 @@ if {$balance_registers} {
     set offset [expr {$arrival - $register_mean}]
     if {$offset >= -$balance_register_limit} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set before $offset
+    set first_offset $offset
     set count 0
     while {$offset < -$balance_keep && $count < 3} {
       set clock_iterm [$inst findITerm [get_property $pin lib_pin_name]]
@@ -230,6 +230,6 @@ if {$balance_registers} {
       set offset [expr {[get_property $pin arrival_max_rise] - $register_mean}]
     }
     utl::info FLW 576 [format "port balance: %s %+.1f ps from the mean, %d clock buffers, now about %+.1f ps" \
-      [get_full_name $pin] $before $count $offset]
+      [get_full_name $pin] $first_offset $count $offset]
   }
 }
