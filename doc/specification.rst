@@ -244,7 +244,10 @@ branches against the ungated leaves coarsely, so a gate's port registers can arr
 registers' mean arrival lies more than 30 ps from that of all port registers takes its clock from the ungated tree net,
 within 60 um, that leaves them about 28 ps from the mean on the same side (``flow/port_balance.tcl``). They are not moved
 to the mean, because the gate's enable path loses what its clock gains. The step runs in the ECO stage, where the arrivals
-are extracted; at the tree stage (``PORT_BALANCE = 1``, off) the placement estimate misjudged the moves.
+are extracted; at the tree stage (``PORT_BALANCE = 1``, off) the placement estimate misjudged the moves. The ECO's second
+round then gives each port register still more than 38 ps early a ``BUFx2`` in front of its clock pin, until it is within
+28 ps. Sign-off counts the registers on the scan ports among the port registers, and the heads of some chains lie early
+within gates that are otherwise balanced.
 
 After the tree the constraints are read again, so that the port budgets count from the mean clock arrival, and timing is
 repaired at SS and FF with ``scan_en`` free and ``test_mode`` low. ``flow/clock_report.tcl`` reports the insertion delay,
@@ -283,7 +286,8 @@ id counter is, at a reset of both domains, so that a transfer requested before a
 requests until it has been drained. A flag holds the region side busy from a transfer's first beat to its ``tlast``, so
 the block is not idle while a drained transfer arrives. An APB reset clears the configuration registers one ``pclk``
 cycle after ``CTRL.enable``, so that a start on an enable that the main domain has not yet seen fall captures a
-configuration that is not changing. The changes add two flip-flops, and run 26 lays them out.
+configuration that is not changing. The changes add two flip-flops. Run 26 lays them out, and run 27, which changes only
+the ECO, signs them off.
 
 Floorplan
 ---------
@@ -395,7 +399,9 @@ xp5 versions where the setup slack through the cell stays over 40 ps and its sle
 (``flow/power_downsize.tcl``). The platform keeps xp cells out of synthesis and repair for their pin access. The xp5
 versions are narrower and have about a third of the input capacitance, so on the workload they take about a third less
 power; every swapped cell keeps its place, and its nets are routed again. Threshold recovery
-(``flow/power_recovery.tcl``) follows the repair. With nothing to repair it passes the database on unchanged, as on run
+(``flow/power_recovery.tcl``) follows the repair. The timer drops a reconnected net's extracted parasitics, so the first
+round times the moved gates' clocks without their new wires. A second round (``RUN_eco2``) therefore repairs again on the
+first round's extracted wires, with the gate moves and the downsizing off. With nothing to repair it passes the database on unchanged, as on run
 12. Otherwise only new and resized cells are placed and the nets around them are routed again; where the router stops on a
 pin without an access point, every net is routed again from the global route's guides, which took 56 minutes with 6
 threads and left no marker on run 11.

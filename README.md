@@ -6,9 +6,9 @@ that followed that one by two superblocks in the stored stream. While the superb
 the prefetched region finds byte-exact matches, which leave the block as records. The block is flat RTL for ASAP7 with the
 metal stack cut to M1 to M7, at 1.1 GHz, with ten SRAM macros.
 
-![Layout of run 25](runs/layout.png)
+![Layout of run 27](runs/layout.png)
 
-The picture is drawn by `make picture` from run 25's final database and GDS: the ten macros outlined and named, the
+The picture is drawn by `make picture` from run 27's final database and GDS: the ten macros outlined and named, the
 placed logic cells, the M5 to M7 grid faintly beneath, and the pin groups coloured by edge. Release 1.1's picture was
 drawn the same way from run 22.
 
@@ -21,41 +21,43 @@ each corner, were written and read back (`runs/run22.rst`). Run 23 built the tag
 figure equal (`runs/run23.rst`). Release 1.0.1 (tag `v1.0.1`, a908742, run 19) was confirmed
 in one pass at its tag by run 20, and release 1.0 (tag `v1.0`, 16f587c, run 17) by run 18, each with every figure equal.
 
-The RTL after the freeze repairs (aff990c, see RTL freeze) is laid out by run 26 (`runs/run26.rst`) and is **not signed
-off**. Run 26 was built in one pass in a clean clone at aff990c with `make signoff RUN=run26 THREADS=8`, and gave SIGNOFF
-OPEN there and, with the lock compared, in the project's checkout: 25 checks passed, and two stand in `signoff/pending`,
-release 1.2's power goal (53.87 mW against 53.7) and the port skew of the main clock (77.0 ps at SS and 51.4 ps at TT
-against 45.5). Every project check passed, and the views were written and read back. Release 1.1's layout carries the
-RTL before these repairs. Release 1.2, the power recovery, was not signed off either: its run, run 25
-(`runs/run25.rst`), gave SIGNOFF OPEN on the power goal and on four clock pins' slew at TT, which run 26 clears. `main`
-carries release 1.2's flow, which no longer builds 1.1's layout. Figures name the run that made them.
+The RTL after the freeze repairs (aff990c, see RTL freeze) is **signed off** in run 27 (`runs/run27.rst`): SIGNOFF
+PASS in the project's checkout with the lock compared, every project check passing, and the hand-off views written and
+read back. Run 27 is run 26's layout (`runs/run26.rst`, built in one pass at aff990c) with a new ECO of two rounds. The
+first balances the port registers' clock by gate and swaps exclusive-or cells with slack to their xp5 versions; the
+second repairs again on the first round's extracted wires and buffers the clock of port registers still early. It
+closes run 26's two misses, port skew (77.0 ps at SS, now 42.9, limit 45.5) and release 1.2's power goal (53.87 mW,
+now 52.60, goal 53.7). Setup (+15.0 ps) and hold (+11.8 ps) pass sign-off but are under the margins that release 1.2 set
+itself (+16.5 and +13.7). Run 27 was not built in one pass from a clean checkout, so no release tag is set for it.
+Release 1.2's own candidate, run 25 (`runs/run25.rst`), gave SIGNOFF OPEN. `main` carries release 1.2's flow, which no
+longer builds 1.1's layout. Figures name the run that made them.
 
-| Target | Specification or goal | Release 1.1 (run 22) | Repaired RTL (run 26) | Source |
+| Target | Specification or goal | Release 1.1 (run 22) | Repaired RTL (run 27) | Source |
 |---|---|---|---|---|
-| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +16.5 ps, hold +13.7 ps | setup +17.7 ps, hold +13.9 ps | `signoff` slack |
-| Slew | 320 ps | 255.8 ps at worst (SS) | 301.1 ps at worst (SS) | `signoff` electrical |
-| Clock-pin slew | 60 ps at TT | within | 58.3 ps at worst | `signoff` clocks |
+| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +16.5 ps, hold +13.7 ps | setup +15.0 ps, hold +11.8 ps, under release 1.2's margins of +16.5 and +13.7 | `signoff` slack |
+| Slew | 320 ps | 255.8 ps at worst (SS) | 289.4 ps at worst (SS) | `signoff` electrical |
+| Clock-pin slew | 60 ps at TT | within | 57.5 ps at worst | `signoff` clocks |
 | Throughput | 8 bytes a cycle, at most 1,024 cycles a superblock | 1,024 cycles a superblock over 16 full superblocks back to back | the same | bench `workload` |
 | Selector | request within 128 cycles | 83 cycles | 83 cycles | bench `workload` |
 | Probe bound | result within 5 cycles of the beat | asserted in the RTL, no failure | the same | all bench runs |
-| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 84,759 cells after synthesis, 95,736 routed | 76,634 cells after synthesis (107 clock gates inferred), 81,329 routed | `signoff` size |
+| Size | about 50,000 cells, `SKETCH_K` 6 to 12 | 84,759 cells after synthesis, 95,736 routed | 76,634 cells after synthesis (107 clock gates inferred), 81,432 routed | `signoff` size |
 | Outline | 1.6 : 1, 56% utilisation, fixed at RTL freeze | die 263.574 x 166.320 um (43,838 um², the goal), 56.05% | the same die and core, 53.94% at the floorplan | `make check-place`, `signoff` goals |
 | Pin edges, macro orientation | as planned | signal pins on their edges, 10 macros in R0 or MY | the same | `make check-place` |
 | Scan | 16 chains, 15 on `clk` and one on `pclk` | every one of 12,147 flip-flops on a chain | every one of 12,149, chains stitched again by clock leaf | `make check-scan` |
 | Layers | M1 to M7 only | no shape above M7 in the GDS | the same | `make check-stack` |
 | Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | the same | `make check-grid` |
-| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.07% (VDD), 2.16% (VSS) | 2.10% (VDD), 2.18% (VSS) | `signoff` ir |
-| SLVT share | at most 25% of cells | 1,061 of 95,736 cells (1.11%) | 1,355 of 81,329 cells (1.67%) | `make check-targets` |
-| Clock tree | no number in the specification | port registers at 411 ps mean at SS, port skew 32.2 ps | 460 ps mean at SS, port skew 77.0 ps against the limit of 45.5 (open) | `signoff` clocks |
-| Power | goal of release 1.2: at most 53.7 mW | 59.65 mW on the workload at TT | 53.87 mW (open) | `signoff` power |
-| Hold buffers | aim of release 1.2: at most 4,657 | 9,314 | 1,895 | `make power-report` |
-| Coverage | 90% lines and branches | 99.91% lines, 99.64% branches | the same | `signoff` coverage |
+| Static IR drop | 3% per rail, each SRAM at 2 mW | 2.07% (VDD), 2.16% (VSS) | 2.07% (VDD), 2.15% (VSS) | `signoff` ir |
+| SLVT share | at most 25% of cells | 1,061 of 95,736 cells (1.11%) | 1,385 of 81,432 cells (1.70%) | `make check-targets` |
+| Clock tree | no number in the specification | port registers at 411 ps mean at SS, port skew 32.2 ps | 462 ps mean at SS, port skew 42.9 ps (limit 45.5) | `signoff` clocks |
+| Power | goal of release 1.2: at most 53.7 mW | 59.65 mW on the workload at TT | 52.60 mW | `signoff` power |
+| Hold buffers | aim of release 1.2: at most 4,657 | 9,314 | 1,983 | `make power-report` |
+| Coverage | 90% lines and branches | 99.91% lines, 99.64% branches | 99.92% lines, 99.65% branches | `signoff` coverage |
 | Mutants | signoff bars | 28 of 30 and 19 of 20 caught | the same | `signoff` mutants |
 
-At release 1.1 `signoff/pending`, the list of open sign-off items, was empty; it now lists run 26's two misses, and
-`runs/signoff.csv` holds run 26's figures (release 1.1's are at its tag). The
+`signoff/pending`, the list of open sign-off items, is empty, as it was at release 1.1, and `runs/signoff.csv` holds
+run 27's figures (release 1.1's are at its tag). The
 design is implemented flat as one level, so flat timing across a hierarchy does not arise and no script of the project's
-covers it. `.ci/run` passed in 998 seconds (16.6 minutes) in the CI run of e44c0ec, the latest measured.
+covers it. `.ci/run` passed in 1,628 seconds (27.1 minutes) in the CI run of 5f8f96c, the latest measured.
 
 ## Releases
 
@@ -73,8 +75,12 @@ to a margin of 15 ps before routing, and repairs setup and hold on the routed da
     make signoff RUN=run22 THREADS=8
 
 Run 25's layout is rebuilt from bf01ab9 with `make signoff RUN=run25 THREADS=10`. Run 26's layout, the repaired RTL
-with release 1.2's flow and the clock outlier fix, is rebuilt from aff990c or from `main` with
-`make signoff RUN=run26 THREADS=8`; the commits after aff990c change no input of the layout.
+with release 1.2's flow and the clock outlier fix, is rebuilt from aff990c with `make signoff RUN=run26 THREADS=8`.
+Run 27 reuses run 26's stages up to the routed database, so from a checkout of 6f3bbf0 it is rebuilt with
+`make signoff RUN=run27 THREADS=8`: the stages before the ECO have the same inputs in effect as at aff990c, and the first
+ECO round is as it ran at 83336e4 (judged by reading the changes, not by a rebuild). `main` has since renamed a variable
+of the second round (9c8633c) that had made every cell count as changed there, so a build from `main` keeps the cells in
+place and routes again only the nets around the changes; its layout has not been built.
 
 Release 1.1 is the commit tagged `v1.1` (980f1ca), the one that records run 22; run 22 was built in one pass from a clean clone at
 a0b8935, which differs from it only in the README, the integration notes and the run records, with
@@ -89,8 +95,8 @@ Its changes from 1.0.1 are in the views and the project checks; the layout is th
 - `make check-survivors` proves one of the three surviving mutants equivalent to its module, and reports the other two
   as open (see Known weaknesses). `make signoff` and CI run it.
 
-Chip integration takes the views of 1.1 and `doc/integration.rst`. The views of run 26 carry the repaired RTL and were
-written and read back, but run 26 is not signed off.
+Chip integration takes the views of run 27, which carry the repaired RTL and are signed off, and `doc/integration.rst`.
+The views of 1.1, the last tagged release, carry the RTL before the repairs.
 
 Release 1.0.1 is the commit tagged `v1.0.1` (a908742), built in one pass by run 19 at 53ab123 and again at the tag by
 run 20. Its one change from 1.0 is in the views: the timing models are written without the constraints' driving cell,
@@ -122,32 +128,30 @@ assertion through their two flip-flops as they do release, so each domain enters
 from run 14 on). The prefetch unit keeps its outstanding flags across a main reset alone and holds idle low through an
 arriving transfer, and an APB reset clears the configuration one `pclk` cycle after the enable (aff990c, laid out by run
 26); the bench runs `stale_transfer`, `idle_drain` and `config_capture` fail on the RTL before it. The specification's
-RTL freeze section gives the reasons. No ECO script or patch serves these changes: run 26 is a new layout.
+RTL freeze section gives the reasons. No ECO script or patch serves these changes: run 26 is a new layout, and run 27
+changes only its ECO.
 
 ## Known weaknesses
 
-- Run 26, the layout of the repaired RTL, is not signed off (`runs/run26.rst`). The port registers of the main clock
-  spread 77.0 ps at SS about their mean against 45.5: the 20 registers of `u_prefetch/region_beats[1]` arrive about
-  74 ps late, behind a prefetch gate whose subtree has two levels on a branch that the tree builder had padded, and 64
-  of `u_record_out/m_rec_tdata` about 56 ps early, behind the record unit's gates. Run 25 gave 42.4 ps on the same
-  check. `PORT_BALANCE = 1` (`flow/port_balance.tcl`, off by default) moves such gates to a better-timed tree net and
-  was tried in trial p1: on its routed database port skew at SS fell to 57.3 ps, but the record gate overshot from
-  56 ps early to 57 ps late, because the step judges arrivals on the placement estimate. Power is 53.87 mW against release 1.2's goal of 53.7 (59.65 at 1.1), limited by the verify and sketch units'
-  gates, enabled on 84 to 85% of the workload's cycles, by 4,467 registers without an enable, and by the register
-  clock pins and the tree (16.6 mW together). Both misses stand in `signoff/pending`. The resizer's power recovery
-  saved 0.018 mW in a trial on run 26's global-route database.
-- The setup slack at SS (+16.5 ps at run 22, +8.8 ps at run 25, +17.7 ps at run 26) and the hold slack at FF (+13.7,
-  +14.0 and +13.9 ps) leave little room. A common trunk for the gated and ungated trees was tried at run 24 and moved the gates' clocks about
+- Run 27's ECO uses cells that the platform keeps out of synthesis and repair for their pin access: 12,518 `XNOR2xp5`
+  and `XOR2xp5` cells in place of x1 and x2 versions, which saved 1.26 mW. The router placed access points on all of
+  them and left no marker, and sign-off's routing and DRC checks passed, but no other layout has carried them.
+- The port balance (`flow/port_balance.tcl`) judges a gate's move by the arrival at the nearest pin of the new net,
+  and the timer then drops the moved nets' extracted parasitics until they are routed again. Its estimates were 10 to
+  15 ps early on run 27 (`region_beats[0]` estimated 27.3 ps late, 42.9 ps at sign-off), which is why the ECO has a
+  second round. Port skew at SS is 42.9 ps against 45.5.
+- The setup slack at SS (+16.5 ps at run 22, +8.8 ps at run 25, +17.7 ps at run 26, +15.0 ps at run 27) and the hold
+  slack at FF (+13.7, +14.0, +13.9 and +11.8 ps) leave little room; run 27 is under the margins that release 1.2 set. A common trunk for the gated and ungated trees was tried at run 24 and moved the gates' clocks about
   100 ps ahead of the registers that feed their enables (`runs/run24.rst`).
 - The flow's timing repair swapped clock buffers to SLVT in run 15, which moved the gated branches by about 50 ps. The
   tree's buffers and inverters are now held against repair; the clock gates cannot be, because their scan enable pins
   must stay open to buffering.
-- The ECO's incremental routing has stopped on a pin without an access point (DRT-1231) on runs 10, 11, 25 and 26 and in the
+- The ECO's incremental routing has stopped on a pin without an access point (DRT-1231) on runs 10, 11, 25, 26 and 27 (first round) and in the
   ECO trial on run 24's database, on flops that it did not touch. The cause is not found. The ECO then routes every net
   again from the global route's guides, since release 1.2 in a session of its own (`flow/eco_route.tcl`): in the same
   session the routing completed and then failed in the router's post-processing. On run 25 this took about 35 minutes
   with 10 threads.
-- The `rtl` comparison passes with 535 of 38,207 compare points resting on 20,000 random cycles rather than a proof (run 26;
+- The `rtl` comparison passes with 535 of 38,207 compare points resting on 20,000 random cycles rather than a proof (runs 26 and 27;
   561 of 38,201 at run 22, as in runs 17 to 21).
 - Three mutants survive the bench. `make check-survivors` (`tests/equiv/survivors.py`) tries to prove each equivalent to
   its module with Yosys (registers matched by name, induction over eight cycles). The `running` term of the start
@@ -221,7 +225,7 @@ derived from the installed ASAP7 platform at build time by `flow/derive_platform
 | `make place` | technology derivation, synthesis, floorplan, power grid, placement and scan stitching, then the floorplan and grid checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make gds` | clock tree and repair, routing, and the final database and GDS |
-| `make eco` | on the routed database: the port registers' clock balance, exclusive-or cells with 40 ps of setup slack swapped to xp5, slew and capacitance repair, setup repair at SS to 18 ps (sizing and threshold only) and hold repair at FF to 16 ps, then threshold recovery (LVT and SLVT back to RVT where 40 ps of setup remains), in `build/flow/RUN_eco`, with its final report and GDS |
+| `make eco` | two rounds on the routed database, each with its final report and GDS. The first (`build/flow/RUN_eco`): the port registers' clock balance by gate, exclusive-or cells with 40 ps of setup slack swapped to xp5, slew and capacitance repair, setup repair at SS to 18 ps (sizing and threshold only), hold repair at FF to 16 ps, then threshold recovery (LVT and SLVT back to RVT where 40 ps of setup remains). The second (`build/flow/RUN_eco2`), on the first round's extracted wires: clock buffers for port registers still over 38 ps early, and the same repairs and recovery |
 | `make signoff` | the level from a clean checkout to GDS and its ECO, then the landing-point check, `signoff run --record` with every check, all project checks, the path report and the hand-off views (`flow/signoff_checks.sh`) |
 | `make views`, `make check-views` | the hand-off views of a run in `build/views/RUN` (GDS, abstract LEF, Liberty at SS, TT and FF with a minimum model at each, netlists, SPEF, SDC by mode), and their read-back |
 | `make report-paths` | the exceptions and paths of the reset pins, the domain resets and the verify unit's clock gate enable, at SS and FF |
