@@ -141,13 +141,14 @@ changes only its ECO.
   15 ps early on run 27 (`region_beats[0]` estimated 27.3 ps late, 42.9 ps at sign-off), which is why the ECO has a
   second round. Port skew at SS is 42.9 ps against 45.5.
 - The setup slack at SS (+16.5 ps at run 22, +8.8 ps at run 25, +17.7 ps at run 26, +15.0 ps at run 27) and the hold
-  slack at FF (+13.7, +14.0, +13.9 and +11.8 ps) leave little room; run 27 is under the margins that release 1.2 set. A common trunk for the gated and ungated trees was tried at run 24 and moved the gates' clocks about
-  100 ps ahead of the registers that feed their enables (`runs/run24.rst`).
+  slack at FF (+13.7, +14.0, +13.9 and +11.8 ps) leave little room; run 27 is under the margins that release 1.2 set.
+  A common trunk for the gated and ungated trees was tried at run 24 and moved the gates' clocks about 100 ps ahead of
+  the registers that feed their enables (`runs/run24.rst`).
 - The flow's timing repair swapped clock buffers to SLVT in run 15, which moved the gated branches by about 50 ps. The
   tree's buffers and inverters are now held against repair; the clock gates cannot be, because their scan enable pins
   must stay open to buffering.
-- The ECO's incremental routing has stopped on a pin without an access point (DRT-1231) on runs 10, 11, 25, 26 and 27 (first round) and in the
-  ECO trial on run 24's database, on flops that it did not touch. The cause is not found. The ECO then routes every net
+- The ECO's incremental routing has stopped on a pin without an access point (DRT-1231) on runs 10, 11, 25, 26 and 27
+  (first round) and in the ECO trial on run 24's database, on flops that it did not touch. The cause is not found. The ECO then routes every net
   again from the global route's guides, since release 1.2 in a session of its own (`flow/eco_route.tcl`): in the same
   session the routing completed and then failed in the router's post-processing. On run 25 this took about 35 minutes
   with 10 threads.
