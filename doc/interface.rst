@@ -201,7 +201,7 @@ previous superblock. The similarity of a row is the number of components equal t
 age is at least ``MIN_AGE``, the one with the highest similarity at or above ``THRESHOLD`` is chosen, and the newest of
 those on a tie. The scan of ``X`` sees the rows of every stored superblock up to ``X-2``. A sketch that finds the selector
 busy is neither scanned nor stored, and is counted in ``SKETCHES_SKIPPED``. That happens when its last beat comes fewer than
-80 cycles after the last beat of the last superblock that was scanned.
+80 cycles after the last beat of the last superblock that was scanned, or fewer than 78 when that scan chose no row.
 
 Prefetch requests
 -----------------
@@ -242,9 +242,9 @@ Region return
 
 A region is 8,192 bytes starting at ``m_pf_addr``, returned in 512 beats with ``s_reg_tlast`` on the last and
 ``s_reg_tid`` equal to the request's ``m_pf_id``. Transfers are not interleaved. ``s_reg_tready`` is high whenever the
-main domain is out of reset. It rises right after E2 of a main release (see Resets), so the first region beat is taken at
-E3. A beat is written into the buffer of its superblock's parity and hashed into that parity's hash table when its id is
-outstanding and its superblock has not begun. Any other beat is drained without effect and counted in
+main domain is out of reset, except at E2 of a main release: it rises right after E2, so the first region beat is taken
+at E3. A beat is written into the buffer of its superblock's parity and hashed into that parity's hash table when its id
+is outstanding and its superblock has not begun. Any other beat is drained without effect and counted in
 ``REGION_BEATS_DRAINED``. That covers an unknown id, a transfer whose superblock has already begun, beats past the 512th,
 and a transfer that was outstanding across a main reset. ``s_reg_tlast`` ends a transfer and frees its id.
 
