@@ -124,10 +124,10 @@ has its own tree inside the block, and the Liberty model carries the insertion d
 port budgets below count from the mean clock arrival at the block's port registers, so the chip's clock tree must
 deliver ``clk`` to the pin early by the block's insertion delay relative to the registers of the abutting blocks.
 
-The views of run 27 carry the repaired RTL and are signed off. The mean arrival of ``clk`` at the port registers is
-461.8 ps at SS, 323.9 ps at TT and 246.2 ps at FF, and the port registers lie within 42.9 ps of the mean at SS and
-37.1 ps at TT, inside the specification's 45.5 ps. The mean arrival of ``pclk`` is 184.8 ps at SS. Release 1.1 (run 22)
-gave 411 ps at SS and 32.2 ps. Run 27's views were written and read back: setup and hold at the inputs and clock
+The views of run 28 carry the repaired RTL and are signed off. The mean arrival of ``clk`` at the port registers is
+462.5 ps at SS, 324.4 ps at TT and 246.5 ps at FF, and the port registers lie within 44.4 ps of the mean at SS and
+35.9 ps at TT, inside the specification's 45.5 ps. The mean arrival of ``pclk`` is 183.9 ps at SS. Release 1.1 (run 22)
+gave 411 ps at SS and 32.2 ps. Run 28's views were written and read back: setup and hold at the inputs and clock
 to output agree with the routed netlist within 1.12 ps at every corner, and hold at the outputs from the minimum models
 within 1.12 ps (``make check-views``).
 
@@ -193,7 +193,7 @@ Power
 
 The power of one copy is 59.65 mW at TT on the bench's workload run, which streams superblocks at one beat a cycle with
 records sent as they come (run 22). The macros are counted at their Liberty power plus 2 mW each. The layout of the
-repaired RTL, run 27, reads 52.60 mW on the same run.
+repaired RTL, run 28, reads 52.63 mW on the same run.
 
 Caveats
 -------

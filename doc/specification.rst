@@ -286,8 +286,8 @@ id counter is, at a reset of both domains, so that a transfer requested before a
 requests until it has been drained. A flag holds the region side busy from a transfer's first beat to its ``tlast``, so
 the block is not idle while a drained transfer arrives. An APB reset clears the configuration registers one ``pclk``
 cycle after ``CTRL.enable``, so that a start on an enable that the main domain has not yet seen fall captures a
-configuration that is not changing. The changes add two flip-flops. Run 26 lays them out, and run 27, which changes only
-the ECO, signs them off.
+configuration that is not changing. The changes add two flip-flops. Run 26 lays them out, and run 28, which changes only
+the ECO and is built in one pass from a clean checkout, signs them off.
 
 Floorplan
 ---------

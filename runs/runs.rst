@@ -290,5 +290,16 @@ area over the core.
      - 0 router markers, 0 DRC deck markers beyond the stock blocks'
      - 76,634
      - 53.94% at the floorplan (81,432 cells routed)
+   * - 28
+     - aff990c; run 27's flow with the second ECO round's register step fixed
+     - ``make signoff`` from a clean checkout of 0ff09e5 in one pass; SIGNOFF PASS in the clone and in the checkout with
+       the lock compared; port skew 44.4 ps at SS, power 52.63 mW; every project check and the views passed
+     - +13.9
+     - 0
+     - +11.9
+     - 0 (global routing)
+     - 0 router markers, 0 DRC deck markers beyond the stock blocks'
+     - 76,634
+     - 53.94% at the floorplan (81,432 cells routed)
 
-Records: ``run27.rst`` (the port balance and the xp5 downsizing in the ECO), ``run26.rst`` (the three RTL repairs laid out), ``run25.rst`` (the release 1.2 candidate, its trials and the ECO trial), ``run24.rst`` (clock gating, its trials at the tree stage, and threshold recovery), ``run23.rst`` (release 1.1 in one pass), ``run22.rst`` (release 1.1), ``run21.rst`` (the minimum models), ``run20.rst`` (release 1.0.1 in one pass), ``run19.rst`` (release 1.0.1), ``run18.rst`` (release 1.0 in one pass), ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).
+Records: ``run28.rst`` (the repaired RTL in one pass from a clean checkout), ``run27.rst`` (the port balance and the xp5 downsizing in the ECO), ``run26.rst`` (the three RTL repairs laid out), ``run25.rst`` (the release 1.2 candidate, its trials and the ECO trial), ``run24.rst`` (clock gating, its trials at the tree stage, and threshold recovery), ``run23.rst`` (release 1.1 in one pass), ``run22.rst`` (release 1.1), ``run21.rst`` (the minimum models), ``run20.rst`` (release 1.0.1 in one pass), ``run19.rst`` (release 1.0.1), ``run18.rst`` (release 1.0 in one pass), ``run17.rst`` (release 1.0), ``run16.rst`` (the closure run, its reset paths and the clock tree), ``run14.rst`` (the reset change and the widened reset exceptions), ``run15.rst`` (a repair that moved the clock), ``run12.rst`` (the fanout limit, the first signed-off design, and run 13), ``run11.rst`` (make signoff from a clean checkout and its sign-off), ``run10.rst`` (scan, clock tree, routing and the first full sign-off), ``run01.rst`` (first synthesis, sketch width and the failing paths) and ``run05.rst`` (the RTL timing fixes), ``run08.rst`` (the final flow scripts and the last RTL fixes), ``run09.rst`` (the placed trial netlist).

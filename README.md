@@ -6,9 +6,9 @@ that followed that one by two superblocks in the stored stream. While the superb
 the prefetched region finds byte-exact matches, which leave the block as records. The block is flat RTL for ASAP7 with the
 metal stack cut to M1 to M7, at 1.1 GHz, with ten SRAM macros.
 
-![Layout of run 27](runs/layout.png)
+![Layout of run 28](runs/layout.png)
 
-The picture is drawn by `make picture` from run 27's final database and GDS: the ten macros outlined and named, the
+The picture is drawn by `make picture` from run 28's final database and GDS: the ten macros outlined and named, the
 placed logic cells, the M5 to M7 grid faintly beneath, and the pin groups coloured by edge. Release 1.1's picture was
 drawn the same way from run 22.
 
@@ -21,22 +21,23 @@ each corner, were written and read back (`runs/run22.rst`). Run 23 built the tag
 figure equal (`runs/run23.rst`). Release 1.0.1 (tag `v1.0.1`, a908742, run 19) was confirmed
 in one pass at its tag by run 20, and release 1.0 (tag `v1.0`, 16f587c, run 17) by run 18, each with every figure equal.
 
-The RTL after the freeze repairs (aff990c, see RTL freeze) is **signed off** in run 27 (`runs/run27.rst`): SIGNOFF
-PASS in the project's checkout with the lock compared, every project check passing, and the hand-off views written and
-read back. Run 27 is run 26's layout (`runs/run26.rst`, built in one pass at aff990c) with a new ECO of two rounds. The
-first balances the port registers' clock by gate and swaps exclusive-or cells with slack to their xp5 versions; the
-second repairs again on the first round's extracted wires and buffers the clock of port registers still early. It
-closes run 26's two misses, port skew (77.0 ps at SS, now 42.9, limit 45.5) and release 1.2's power goal (53.87 mW,
-now 52.60, goal 53.7). Setup (+15.0 ps) and hold (+11.8 ps) pass sign-off but are under the margins that release 1.2 set
-itself (+16.5 and +13.7). Run 27 was not built in one pass from a clean checkout, so no release tag is set for it.
-Release 1.2's own candidate, run 25 (`runs/run25.rst`), gave SIGNOFF OPEN. `main` carries release 1.2's flow, which no
-longer builds 1.1's layout. Figures name the run that made them.
+The RTL after the freeze repairs (aff990c, see RTL freeze) is **signed off** in run 28 (`runs/run28.rst`), built by
+`make signoff RUN=run28 THREADS=8` in a clean clone at 0ff09e5 in one pass, ECOs included; the later commits change
+documents and run records only. It gave SIGNOFF PASS there and, with the lock compared, in the project's checkout; every
+project check passed, and the hand-off views were written and read back. Its flow is release 1.2's with a two-round
+ECO: the first round balances the port registers' clock by gate and swaps exclusive-or cells with slack to their xp5
+versions, the second repairs again on the first round's extracted wires and buffers the clock of port registers still
+early. Port skew is 44.4 ps at SS (limit 45.5) and power 52.63 mW (release 1.2's goal 53.7). Release 1.2's own aims
+are missed: setup (+13.9 ps) and hold (+11.9 ps) pass sign-off but are under the margins of +16.5 and +13.7, and the
+mean clock arrival at the port registers is 462.5 ps at SS against the aim of 300 (see Known weaknesses). No release
+tag is set for run 28. Release 1.2's own candidate, run 25 (`runs/run25.rst`), gave SIGNOFF OPEN. `main` carries
+release 1.2's flow, which no longer builds 1.1's layout. Figures name the run that made them.
 
-| Target | Specification or goal | Release 1.1 (run 22) | Repaired RTL (run 27) | Source |
+| Target | Specification or goal | Release 1.1 (run 22) | Repaired RTL (run 28) | Source |
 |---|---|---|---|---|
-| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +16.5 ps, hold +13.7 ps | setup +15.0 ps, hold +11.8 ps, under release 1.2's margins of +16.5 and +13.7 | `signoff` slack |
-| Slew | 320 ps | 255.8 ps at worst (SS) | 289.4 ps at worst (SS) | `signoff` electrical |
-| Clock-pin slew | 60 ps at TT | within | 57.5 ps at worst | `signoff` clocks |
+| Main clock | 1.1 GHz (909 ps) at SS, hold at FF | setup +16.5 ps, hold +13.7 ps | setup +13.9 ps, hold +11.9 ps, under release 1.2's margins of +16.5 and +13.7 | `signoff` slack |
+| Slew | 320 ps | 255.8 ps at worst (SS) | 292.1 ps at worst (SS) | `signoff` electrical |
+| Clock-pin slew | 60 ps at TT | within | 57.7 ps at worst | `signoff` clocks |
 | Throughput | 8 bytes a cycle, at most 1,024 cycles a superblock | 1,024 cycles a superblock over 16 full superblocks back to back | the same | bench `workload` |
 | Selector | request within 128 cycles | 83 cycles | 83 cycles | bench `workload` |
 | Probe bound | result within 5 cycles of the beat | asserted in the RTL, no failure | the same | all bench runs |
@@ -48,16 +49,16 @@ longer builds 1.1's layout. Figures name the run that made them.
 | Grid share of M6 and M7 tracks | at most 20% each | 13.4% (M6), 13.5% (M7) | the same | `make check-grid` |
 | Static IR drop | 3% per rail, each SRAM at 2 mW | 2.07% (VDD), 2.16% (VSS) | 2.07% (VDD), 2.15% (VSS) | `signoff` ir |
 | SLVT share | at most 25% of cells | 1,061 of 95,736 cells (1.11%) | 1,385 of 81,432 cells (1.70%) | `make check-targets` |
-| Clock tree | no number in the specification | port registers at 411 ps mean at SS, port skew 32.2 ps | 462 ps mean at SS, port skew 42.9 ps (limit 45.5) | `signoff` clocks |
-| Power | goal of release 1.2: at most 53.7 mW | 59.65 mW on the workload at TT | 52.60 mW | `signoff` power |
+| Clock tree | port skew 45.5 ps; aim of release 1.2: mean arrival at the port registers at most 300 ps at SS | port registers at 411 ps mean at SS, port skew 32.2 ps | 462.5 ps mean at SS, aim missed; port skew 44.4 ps | `signoff` clocks |
+| Power | goal of release 1.2: at most 53.7 mW | 59.65 mW on the workload at TT | 52.63 mW | `signoff` power |
 | Hold buffers | aim of release 1.2: at most 4,657 | 9,314 | 1,983 | `make power-report` |
 | Coverage | 90% lines and branches | 99.91% lines, 99.64% branches | 99.92% lines, 99.65% branches | `signoff` coverage |
 | Mutants | signoff bars | 28 of 30 and 19 of 20 caught | the same | `signoff` mutants |
 
 `signoff/pending`, the list of open sign-off items, is empty, as it was at release 1.1, and `runs/signoff.csv` holds
-run 27's figures (release 1.1's are at its tag). The
+run 28's figures (release 1.1's are at its tag). The
 design is implemented flat as one level, so flat timing across a hierarchy does not arise and no script of the project's
-covers it. `.ci/run` passed in 1,628 seconds (27.1 minutes) in the CI run of 5f8f96c, the latest measured.
+covers it. `.ci/run` passed in 1,083 seconds (18.1 minutes) in the CI run of 0ff09e5, the latest measured.
 
 ## Releases
 
@@ -76,11 +77,10 @@ to a margin of 15 ps before routing, and repairs setup and hold on the routed da
 
 Run 25's layout is rebuilt from bf01ab9 with `make signoff RUN=run25 THREADS=10`. Run 26's layout, the repaired RTL
 with release 1.2's flow and the clock outlier fix, is rebuilt from aff990c with `make signoff RUN=run26 THREADS=8`.
-Run 27 reuses run 26's stages up to the routed database, so from a checkout of 6f3bbf0 it is rebuilt with
-`make signoff RUN=run27 THREADS=8`: the stages before the ECO have the same inputs in effect as at aff990c, and the first
-ECO round is as it ran at 83336e4 (judged by reading the changes, not by a rebuild). `main` has since renamed a variable
-of the second round (9c8633c) that had made every cell count as changed there, so a build from `main` keeps the cells in
-place and routes again only the nets around the changes; its layout has not been built.
+Run 28, the signed-off layout of the repaired RTL, is rebuilt from 0ff09e5 or any later commit that changes no flow,
+constraint or RTL file with `make signoff RUN=run28 THREADS=8`. Its stages up to the routed database equal run 26's and
+its first ECO round equals run 27's, database for database. Run 27 continued run 26's stages and ran its second round
+and sign-off at 6f3bbf0, where a variable clash made that round take every cell as changed (`runs/run27.rst`).
 
 Release 1.1 is the commit tagged `v1.1` (980f1ca), the one that records run 22; run 22 was built in one pass from a clean clone at
 a0b8935, which differs from it only in the README, the integration notes and the run records, with
@@ -95,7 +95,7 @@ Its changes from 1.0.1 are in the views and the project checks; the layout is th
 - `make check-survivors` proves one of the three surviving mutants equivalent to its module, and reports the other two
   as open (see Known weaknesses). `make signoff` and CI run it.
 
-Chip integration takes the views of run 27, which carry the repaired RTL and are signed off, and `doc/integration.rst`.
+Chip integration takes the views of run 28, which carry the repaired RTL and are signed off, and `doc/integration.rst`.
 The views of 1.1, the last tagged release, carry the RTL before the repairs.
 
 Release 1.0.1 is the commit tagged `v1.0.1` (a908742), built in one pass by run 19 at 53ab123 and again at the tag by
@@ -128,32 +128,38 @@ assertion through their two flip-flops as they do release, so each domain enters
 from run 14 on). The prefetch unit keeps its outstanding flags across a main reset alone and holds idle low through an
 arriving transfer, and an APB reset clears the configuration one `pclk` cycle after the enable (aff990c, laid out by run
 26); the bench runs `stale_transfer`, `idle_drain` and `config_capture` fail on the RTL before it. The specification's
-RTL freeze section gives the reasons. No ECO script or patch serves these changes: run 26 is a new layout, and run 27
-changes only its ECO.
+RTL freeze section gives the reasons. No ECO script or patch serves these changes: run 26 is a new layout, and run 28
+rebuilds it in one pass with the two-round ECO of run 27.
 
 ## Known weaknesses
 
-- Run 27's ECO uses cells that the platform keeps out of synthesis and repair for their pin access: 12,518 `XNOR2xp5`
-  and `XOR2xp5` cells in place of x1 and x2 versions, which saved 1.26 mW. The router placed access points on all of
-  them and left no marker, and sign-off's routing and DRC checks passed, but no other layout has carried them.
+- The ECO of runs 27 and 28 uses cells that the platform keeps out of synthesis and repair for their pin access: 12,518
+  `XNOR2xp5` and `XOR2xp5` cells in place of x1 and x2 versions, which saved 1.26 mW. The router placed access points on
+  all of them and left no marker, and sign-off's routing and DRC checks passed, but no other layouts have carried them.
 - The port balance (`flow/port_balance.tcl`) judges a gate's move by the arrival at the nearest pin of the new net,
   and the timer then drops the moved nets' extracted parasitics until they are routed again. Its estimates were 10 to
-  15 ps early on run 27 (`region_beats[0]` estimated 27.3 ps late, 42.9 ps at sign-off), which is why the ECO has a
-  second round. Port skew at SS is 42.9 ps against 45.5.
-- The setup slack at SS (+16.5 ps at run 22, +8.8 ps at run 25, +17.7 ps at run 26, +15.0 ps at run 27) and the hold
-  slack at FF (+13.7, +14.0, +13.9 and +11.8 ps) leave little room; run 27 is under the margins that release 1.2 set.
-  A common trunk for the gated and ungated trees was tried at run 24 and moved the gates' clocks about 100 ps ahead of
-  the registers that feed their enables (`runs/run24.rst`).
+  17 ps early (`region_beats[0]` estimated 27.3 ps late, 42.9 ps at run 27's sign-off and 44.4 ps at run 28's), which
+  is why the ECO has a second round. Port skew at SS is 44.4 ps against 45.5 (run 28).
+- The setup slack at SS (+16.5 ps at run 22, +8.8 ps at run 25, +17.7 ps at run 26, +15.0 ps at run 27, +13.9 ps at
+  run 28) and the hold slack at FF (+13.7, +14.0, +13.9, +11.8 and +11.9 ps) leave little room; runs 27 and 28 are under
+  the margins that release 1.2 set (+16.5 and +13.7). A common trunk for the gated and ungated trees was tried at run 24
+  and moved the gates' clocks about 100 ps ahead of the registers that feed their enables (`runs/run24.rst`).
+- Release 1.2's aim of a mean clock arrival at the port registers of 300 ps or less at SS is missed: 462.5 ps at run 28
+  (411 at run 22, 457 at run 25). The tree has up to 14 levels from `clk` (`make check-clocks`), through one of the 120
+  clock gates that release 1.2 infers, and a buffer level cost about 35 ps at SS in run 24's trial of an H-tree. The
+  project's own trunk took 84 ps off at the tree stage of run 24, but clocked the gates about 100 ps before the
+  registers that compute their enables, which then missed setup; it stays behind `CLOCK_TRUNK = 1`, and no gate was
+  cloned.
 - The flow's timing repair swapped clock buffers to SLVT in run 15, which moved the gated branches by about 50 ps. The
   tree's buffers and inverters are now held against repair; the clock gates cannot be, because their scan enable pins
   must stay open to buffering.
-- The ECO's incremental routing has stopped on a pin without an access point (DRT-1231) on runs 10, 11, 25, 26 and 27
-  (first round) and in the ECO trial on run 24's database, on flops that it did not touch. The cause is not found. The ECO then routes every net
-  again from the global route's guides, since release 1.2 in a session of its own (`flow/eco_route.tcl`): in the same
-  session the routing completed and then failed in the router's post-processing. On run 25 this took about 35 minutes
-  with 10 threads.
-- The `rtl` comparison passes with 535 of 38,207 compare points resting on 20,000 random cycles rather than a proof (runs 26 and 27;
-  561 of 38,201 at run 22, as in runs 17 to 21).
+- The ECO's incremental routing has stopped on a pin without an access point (DRT-1231) on runs 10, 11, 25, 26, 27
+  (first round) and 28 (both rounds) and in the ECO trial on run 24's database, on flops that it did not touch. The
+  cause is not found. The ECO then routes every net again from the global route's guides, since release 1.2 in a session
+  of its own (`flow/eco_route.tcl`): in the same session the routing completed and then failed in the router's
+  post-processing. On run 25 this took about 35 minutes with 10 threads.
+- The `rtl` comparison passes with 535 of 38,207 compare points resting on 20,000 random cycles rather than a proof
+  (runs 26 to 28; 561 of 38,201 at run 22, as in runs 17 to 21).
 - Three mutants survive the bench. `make check-survivors` (`tests/equiv/survivors.py`) tries to prove each equivalent to
   its module with Yosys (registers matched by name, induction over eight cycles). The `running` term of the start
   condition is proved: 246 matched signals equal. The other two rest on the behaviour of another unit, so their modules
@@ -168,15 +174,15 @@ changes only its ECO.
   requests held by it in every run. A mutant on it could only survive or be proved equivalent.
 - The flow's fanout limit of 32 is its own, and one net of 33 loads is over it after routing; the sign-off constraints
   and the kit give no fanout limit, and that net's slew is within the limit.
-- The SRAM timing views are typical only, so every path through a macro is an estimate, and their power is Liberty's plus
-  the 2 mW of the specification. Their GDS views are empty.
+- The SRAM timing views are typical only, so every path through a macro is an estimate, and their power is Liberty's
+  plus the 2 mW of the specification. Their GDS views are empty.
 - The timer's `write_timing_model` writes only the latest delay at each output, so the latest models alone are
   optimistic for hold at the outputs by up to 144 ps at SS and 76 ps at FF (run 19). Since release 1.1 each corner also
   has a minimum model, whose output arcs are moved to the earliest arrival found in the same timing session; it keeps
   the latest path's transition tables, which differ from the earliest slew at the outputs by at most 0.35 ps at SS and
   0.13 ps at FF (run 21, one OpenSTA session by hand, not a project check).
-- The synthesised netlist is about 85,000 cells against the plan's 50,000, mainly in the 24 hash lanes, the verify and the
-  record FIFO, so the outline is 259.3 x 162.0 um rather than the plan's 224 x 140 um.
+- The synthesised netlist is about 85,000 cells against the plan's 50,000, mainly in the 24 hash lanes, the verify and
+  the record FIFO, so the outline is 259.3 x 162.0 um rather than the plan's 224 x 140 um.
 
 ## Project checks
 
